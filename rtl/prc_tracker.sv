@@ -84,8 +84,8 @@ module prc_tracker
   logic [1:0][15:0] innovation;
   logic        partial_valid;
   logic [1:0]  partial_term;
-  logic signed [24:0] partial_high;
-  logic signed [24:0] partial_low;
+  logic [31:0] partial_sum;
+  logic [31:0] partial_carry;
   logic        term_sum_valid;
   logic [1:0]  term_sum_index;
   logic [31:0] term_sum;
@@ -340,8 +340,7 @@ module prc_tracker
 
   // innovations and the shared multiplier
   // The gains and innovations move down one place per term, so that the
-  // multiplier takes its operands straight from flops. The unsigned gain is
-  // split into bytes, and each stage holds a 16x8 product or the accumulation.
+  // multiplier takes its operands straight from flops.
   always_ff @(posedge datapath_clk) begin
     if (state == UPDATE_CAPTURE) begin
       innovation[0] <= meas_angle - sram_rdata[31:16];
@@ -359,8 +358,69 @@ module prc_tracker
     end
   end
 
-  // The two partial products of a term are added here, a cycle ahead of the
-  // state word, to keep a three-input 32-bit add out of one stage.
+  // partial products, reduced to carry-save form
+  // Row j holds the innovation where gain bit j is set, with its sign bit
+  // inverted in place of the sign extension. Each inversion adds 2^15 at
+  // its row, and the constant row takes the sum of them back modulo 2^32.
+  localparam logic [31:0] PRODUCT_CONSTANT = 32'h80008000;
+
+  typedef logic [31:0] row_t;
+
+  function automatic row_t [1:0] compress(input row_t a, input row_t b, input row_t c);
+    row_t [1:0] result;
+    result[0] = a ^ b ^ c;
+    result[1] = ((a & b) | (a & c) | (b & c)) << 1;
+    return result;
+  endfunction
+
+  function automatic row_t [1:0] reduce(input row_t [16:0] rows);
+    row_t [1:0] level_1 [5];
+    row_t [1:0] level_2 [4];
+    row_t [1:0] level_3 [2];
+    row_t [1:0] level_4 [2];
+    row_t [1:0] level_5;
+    level_1[0] = compress(rows[0], rows[1], rows[2]);
+    level_1[1] = compress(rows[3], rows[4], rows[5]);
+    level_1[2] = compress(rows[6], rows[7], rows[8]);
+    level_1[3] = compress(rows[9], rows[10], rows[11]);
+    level_1[4] = compress(rows[12], rows[13], rows[14]);
+
+    level_2[0] = compress(level_1[0][0], level_1[0][1], level_1[1][0]);
+    level_2[1] = compress(level_1[1][1], level_1[2][0], level_1[2][1]);
+    level_2[2] = compress(level_1[3][0], level_1[3][1], level_1[4][0]);
+    level_2[3] = compress(level_1[4][1], rows[15], rows[16]);
+
+    level_3[0] = compress(level_2[0][0], level_2[0][1], level_2[1][0]);
+    level_3[1] = compress(level_2[1][1], level_2[2][0], level_2[2][1]);
+
+    level_4[0] = compress(level_3[0][0], level_3[0][1], level_3[1][0]);
+    level_4[1] = compress(level_3[1][1], level_2[3][0], level_2[3][1]);
+
+    level_5 = compress(level_4[0][0], level_4[0][1], level_4[1][0]);
+
+    return compress(level_5[0], level_5[1], level_4[1][1]);
+  endfunction
+
+  row_t [16:0] rows;
+  row_t [1:0]  reduced;
+
+  for (genvar j = 0; j < 16; j++) begin : g_row
+    assign rows[j] = row_t'({~(gain[0][j] & innovation[0][15]), innovation[0][14:0] & {15{gain[0][j]}}}) << j;
+  end
+
+  assign rows[16] = PRODUCT_CONSTANT;
+  assign reduced = reduce(rows);
+
+  always_ff @(posedge datapath_clk) begin
+    if (state == UPDATE_MULTIPLY) begin
+      partial_term <= term[1:0];
+      partial_sum <= reduced[0];
+      partial_carry <= reduced[1];
+    end
+  end
+
+  // The carry-save pair of a term is added here, a cycle ahead of the state
+  // word, to keep a three-input 32-bit add out of one stage.
   always_ff @(posedge datapath_clk) begin
     if (!rst_n) begin
       term_sum_valid <= 1'b0;
@@ -371,15 +431,7 @@ module prc_tracker
 
   always_ff @(posedge datapath_clk) begin
     term_sum_index <= partial_term;
-    term_sum <= (32'(partial_high) << 8) + 32'(partial_low);
-  end
-
-  always_ff @(posedge datapath_clk) begin
-    if (state == UPDATE_MULTIPLY) begin
-      partial_term <= term[1:0];
-      partial_high <= $signed({1'b0, gain[0][15:8]}) * $signed(innovation[0]);
-      partial_low <= $signed({1'b0, gain[0][7:0]}) * $signed(innovation[0]);
-    end
+    term_sum <= partial_sum + partial_carry;
   end
 
   // predictions
