@@ -15,6 +15,7 @@ slice run2 (sign-off)        ec665b7     routed, GDS      -46.0        -687     
 slice run3 (sign-off)        d260f7b     routed, GDS      +22.9        0           +14.4      0         0          56.8% util, 25,016 cells, IR 0.31%
 top fourth (run3 views)      d260f7b     3_place          -153.1       -1,713      .          .         .          447 um wide, 29,504 own cells
 top fifth (floorplan fix)    066f698     3_place          -114.1       -870        .          .         .          447 um wide
+top sixth (tracker CSA)      7b7ffe1     3_place          -37.8        -72         .          .         .          447 um wide, 28,772 own cells
 ===========================  ==========  ===============  ===========  ==========  =========  ========  =========  ===================================
 
 Records

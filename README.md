@@ -2,22 +2,22 @@
 
 Masvingo-PRC is the downlink beam-and-Doppler precoder of an air-to-ground base-station radio unit, built in ASAP7 at 1,105.92 MHz. It takes one subcarrier of eight beam symbols every eight cycles, rotates each beam by its Doppler phase, and spreads the beams over a 32-port array with steering weights from a 64-aircraft Kalman tracker. The top (`prc_top`) holds the input stage, tracker with its 64x256 SRAM, weight generator, rotator and APB registers in a spine between two rows of four hardened antenna slices (`prc_slice`, two 256x128 weight banks and four MAC lanes each).
 
-![Top level after placement, third run](runs/prc_top_place.png)
+![Top level after placement, sixth run](runs/prc_top_place.png)
 
-The design is **not signed off**. The slice alone gives **SIGNOFF PASS** (run4 at commit d260f7b, 27 checks: setup +22.9 ps and hold +14.4 ps at every mode and corner, DRC, LVS, gate simulation, power and IR among them). The top is synthesized at full size and placed at the real clock, where it still misses setup by 114 ps in one tracker stage. Its clock tree, routing and GDS, flat timing, the block's IR drop and idle power, and its own sign-off run are the next work.
+The design is **not signed off**. The slice alone gives **SIGNOFF PASS** (run4 at commit d260f7b, 27 checks: setup +22.9 ps and hold +14.4 ps at every mode and corner, DRC, LVS, gate simulation, power and IR among them). The top is synthesized at full size and placed at the real clock within the trial bound (-37.8 ps, sixth run at 7b7ffe1). Its clock tree, routing and GDS, flat timing, the block's IR drop and idle power, and its own sign-off run are the next work.
 
 ## Targets
 
-Figures come from the runs listed in `runs/README.rst`, at the commits named there (92bc266 to d260f7b). The open items are listed in `signoff/pending`. A dash means not measured yet.
+Figures come from the runs listed in `runs/README.rst`, at the commits named there (92bc266 to 7b7ffe1). The open items are listed in `signoff/pending`. A dash means not measured yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | at least 115 M subcarriers/s | 138.24 | bench, workload run |
 | Beam input to last antenna sample | at most 29 cycles, same in all 8 | 20 in all eight | bench, workload run |
 | Slice cells (synthesis) | plan 25,000, ceiling 50,000 | 21,686 | slice run3 |
-| Top's own cells (synthesis) | plan 15,000, ceiling 30,000 | 28,796 (1.9 times the plan) | top third run |
+| Top's own cells (synthesis) | plan 15,000, ceiling 30,000 | 28,608 (1.9 times the plan) | top sixth run |
 | Slice setup at SS, placed | within 45 ps of the period | 0.0 ps (met) | slice run3, 3_place |
-| Top setup at SS, placed | within 45 ps of the period | -114.1 ps on the current slice views (fifth run, open); -34.0 ps in the third run on the earlier slice | top runs, `runs/top-place.rst` |
+| Top setup at SS, placed | within 45 ps of the period | -37.8 ps (met) | top sixth run, `runs/top-place.rst` |
 | Slice setup and hold at SS and FF, both modes, routed | no violation | setup +22.9 ps, hold +14.4 ps | slice run4, signoff PASS |
 | Setup and hold, SS and FF, both modes, flat | no violation | - | |
 | Slice DRC and LVS | clean | pass | slice run4, signoff |
@@ -56,7 +56,6 @@ It runs the model's unit tests, checks the generated cases and sine table, runs 
 
 ## Open
 
-- The top's placement on the current slice misses by 114 ps in the tracker's 8x16 partial-product stage (fifth run), which needs carry-save products or a second cycle.
 - The top has no clock tree, routing or GDS yet, so flat timing, IR drop, idle power and the top's sign-off run are not done.
 - The scan shift simulation through the chains is not written yet.
 - The top's own logic is 1.9 times its 15,000-cell plan (rotator 6,900, tracker 6,300, weight generator 4,700, stations 3,000), within the 30,000 ceiling.
