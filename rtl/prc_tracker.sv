@@ -48,6 +48,8 @@ module prc_tracker
 
   logic datapath_clk;
   logic clock_enable;
+  logic capture_clk;
+  logic capture_enable;
 
   state_t state;
   state_t state_next;
@@ -93,14 +95,27 @@ module prc_tracker
   logic [31:0] doppler_sum;
 
   // meas_ready is low whenever work is pending, so the clock runs for all of
-  // it. meas_valid wakes it for a transfer.
-  assign clock_enable = !rst_n || !meas_ready || meas_valid || slot_tick || clear_valid || pred_done;
+  // it. A transfer itself needs only the handshake flops, which run on the
+  // free clock, and the measurement registers.
+  assign clock_enable = !rst_n || !meas_ready || slot_tick || clear_valid || pred_done;
 
   prc_clock_gate u_clock_gate (
     .clk(clk),
     .enable(clock_enable),
     .test_enable(scan_en),
     .gated_clk(datapath_clk)
+  );
+
+  // The measurement registers have a small gate of their own, because
+  // meas_valid arrives late in the cycle. Behind the datapath gate it missed
+  // setup by 190 ps, since that gate sits high in a deep clock tree.
+  assign capture_enable = !rst_n || meas_valid || (state == UPDATE_MULTIPLY);
+
+  prc_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(capture_enable),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk)
   );
 
   assign transfer = meas_valid && meas_ready;
@@ -243,27 +258,33 @@ module prc_tracker
   assign tick_next = slot_tick || (tick_pending && (state != PREDICT_DONE));
   assign clear_next = clear_valid || (clear_pending && !apply_clear);
 
-  always_ff @(posedge datapath_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= 1'b0;
-      tick_pending <= 1'b0;
-      clear_pending <= 1'b0;
       meas_ready <= 1'b0;
-      meas_count <= '0;
       counted <= 1'b0;
     end else begin
       held <= held_next;
-      tick_pending <= tick_next;
-      clear_pending <= clear_next;
       meas_ready <= (state_next == IDLE) && !held_next && !tick_next && !clear_next;
       counted <= transfer;
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (!rst_n) begin
+      tick_pending <= 1'b0;
+      clear_pending <= 1'b0;
+      meas_count <= '0;
+    end else begin
+      tick_pending <= tick_next;
+      clear_pending <= clear_next;
       if (counted) begin
         meas_count <= meas_count + 32'd1;
       end
     end
   end
 
-  always_ff @(posedge datapath_clk) begin
+  always_ff @(posedge capture_clk) begin
     if (transfer) begin
       meas_angle <= meas_data[15:0];
       meas_doppler <= meas_data[31:16];
@@ -277,6 +298,9 @@ module prc_tracker
       gain[1] <= gain[2];
       gain[2] <= gain[3];
     end
+  end
+
+  always_ff @(posedge datapath_clk) begin
     if (clear_valid) begin
       clear_pending_mask <= (clear_pending && !apply_clear) ? (clear_pending_mask | clear_mask) : clear_mask;
     end
