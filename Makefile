@@ -13,6 +13,7 @@ KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RV
 all: check
 
 include flow/top/top.mk
+include tests/scan_shift/scan_shift.mk
 
 # sources
 lint:

@@ -48,3 +48,22 @@ reset_core       core reset alone in mid-traffic and in each cycle of a commit h
 reset_apb        APB reset alone in mid-traffic and during a commit, with an access in the first cycle after it
 reset_both       both resets together, at their minimum lengths, from a running state
 ===============  ===============================================================================
+
+Scan shift
+----------
+
+``make scan-shift`` shifts every chain of the slice netlist, then of the top netlist with its eight slices. It runs in Verilator at zero delay, with cell models that Yosys writes from the kit's Liberty and the project's clock gate model, and a 10 ns shift clock on ``core_clk`` and ``apb_clk``. It therefore says nothing about hold or skew while shifting, which the shift mode of sign-off times. The chains' order, length and inversion parity are traced from the netlist (``tests/scan_shift/trace_chains.py``), and the trace fails on any driver in a chain that is not a scan flop, buffer or inverter.
+
+A pseudo-random stream goes into every ``scan_in`` at once. It must come out of its ``scan_out`` after exactly the chain's length, with the chain's parity, and every flop's output is compared on every cycle, so a chain that bypasses its flops fails as well. The second shift follows a core reset with no traffic. Every slice's ``clk_en`` must then be low and its root clock still for 16 cycles before ``scan_en`` rises, and the root clock must pulse on every shift cycle after that (review row R5).
+
+``make scan-shift-negative`` breaks one flop of slice chain 0 in two copies of the netlist, once with its SI on its own D and once with its SE tied low. Both runs must fail.
+
+=========================  ==================  =========================
+Level                      Chains              Flops per chain
+=========================  ==================  =========================
+slice                      2                   913 and 913
+top, through the slices    16 (two a slice)    913
+top, own flops             3                   1,831, 1,832 and 454
+=========================  ==================  =========================
+
+The ten synchronizer flops of the register block are held out of the chains, so that no chain ends on a first stage. The figures above come from the routed slice and a top netlist written from a placed database. The top's routed netlist must pass the same run.

@@ -1,5 +1,5 @@
 // Behavioural model of the kit's clock gate for the Icarus runs, whose
-// parser refuses the kit's own model.
+// parser refuses the kit's own model, and for the gate-level scan runs.
 module ICGx2_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
