@@ -118,8 +118,35 @@ if {$mode eq "shift"} {
   if {$mode eq "func"} {
     set scan_inputs [get_ports scan_in*]
   }
-  set_input_delay {*}$core_outside -max 100 $scan_inputs
-  set_input_delay {*}$core_outside -min 0 $scan_inputs
-  set_output_delay {*}$core_outside -max 100 $scan_outputs
-  set_output_delay {*}$core_outside -min 0 $scan_outputs
+  # The last chain holds the apb_clk flops (scan_stitch.tcl), so its two
+  # ports are timed on apb_clk.
+  set core_scan_inputs {}
+  foreach port $scan_inputs {
+    if {[get_full_name $port] ne {scan_in[18]}} {
+      lappend core_scan_inputs $port
+    }
+  }
+  set core_scan_outputs {}
+  foreach port $scan_outputs {
+    if {[get_full_name $port] ne {scan_out[18]}} {
+      lappend core_scan_outputs $port
+    }
+  }
+  set_input_delay {*}$core_outside -max 100 $core_scan_inputs
+  set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+  set_output_delay {*}$core_outside -max 100 $core_scan_outputs
+  set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+  set_input_delay {*}$apb_outside -max 100 [get_ports {scan_in[18]}]
+  set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[18]}]
+  set_output_delay {*}$apb_outside -max 100 [get_ports {scan_out[18]}]
+  set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[18]}]
+
+  # The flow mode leaves scan_en and test_mode free, so that the shift paths
+  # get hold repair. Their setup at 904 ps is no mode's: the functional mode
+  # holds them at 0 and the shift mode times them at 100 MHz. Repair chased
+  # them for 640 ps into the apb_clk flops, under the crossing bound, and
+  # 150 ps into the far slices, so here they keep only their hold check.
+  if {$mode eq "flow"} {
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
+  }
 }

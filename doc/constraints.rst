@@ -135,5 +135,9 @@ The slice has no path exception. Its only exceptions are the case analysis of th
      - ``set_false_path -hold`` from core_rst_n and apb_rst_n to the same flops
      - all
      - Assertion is asynchronous, so it has no hold requirement.
+   * - top
+     - ``set_false_path -setup`` from scan_en and test_mode
+     - flow
+     - The flow's own mode leaves the scan controls free, so that repair sees the shift paths' hold. Their setup at the functional period belongs to no mode: the functional mode holds them at 0 and the shift mode times them at 100 MHz. Into the apb_clk flops they would also fall under the crossing bound, which counts the core clock's latency at the launch and none at the capture. Sign-off never reads this mode.
 
 No ``set_clock_groups`` is used, because it would remove the bound on the crossings. The crossing exceptions apply in shift mode too. The spine's scan chains must therefore stay within one clock domain, since a chain that crossed between the clocks would have no hold check.

@@ -87,9 +87,25 @@ export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5
 export PLACE_DENSITY        = 0.55
 
+# clock tree
+# The tracker SRAM is taken off the tree and clocked from a leaf of its
+# register tree afterwards. Port budgets follow the built tree, so the SDC is
+# read again after it and the repair runs in our own hook.
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRC_SDC               := $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
 # route
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# final
+# The slices' layout is merged into the top's GDS. The tracker SRAM has no
+# layout in the kit (GDS_ALLOW_EMPTY of the platform).
+export ADDITIONAL_GDS = $(PRC_ROOT)/build/prc_slice/results/asap7/prc_slice/base/6_final.gds
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

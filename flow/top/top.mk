@@ -15,7 +15,7 @@ PRC_SLICE_RUN    = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow
 # early view whose figures are estimates.
 SLICE_VIEW_STAGE ?= 6_final
 
-.PHONY: top-synth top-place top-place-report top-floorplan-check top-floorplan-check-negative slice-views slice-views-check-negative
+.PHONY: top-synth top-place top-cts top-route top top-place-report top-floorplan-check top-floorplan-check-negative slice-views slice-views-check-negative
 
 # synthesis, with the slice as a black box
 top-synth:
@@ -29,6 +29,16 @@ top-place:
 	done
 	$(PRC_TOP_FLOW) place
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-place-report top-floorplan-check
+
+# clock tree, routing and GDS with the slices merged
+top-cts:
+	$(PRC_TOP_FLOW) cts
+
+top-route:
+	$(PRC_TOP_FLOW) route
+
+top:
+	$(PRC_TOP_FLOW) finish
 
 top-place-report:
 	for mode in flow func; do \

@@ -1,0 +1,25 @@
+# Before the tree: tracker SRAM off the clock, clock wires on M5
+
+# The tree builder puts the SRAM on a macro tree of its own, which clocked a
+# top SRAM about 150 ps ahead of its flops. Its clock pin is taken off here
+# and joined to a leaf of the tracker's register tree after the tree is built.
+set ::prc_sram_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 950 "SRAM [$inst getName] has no clock net"
+  }
+  lappend ::prc_sram_clocks [$inst getName] [$net getName]
+  $iterm disconnect
+  utl::info FLW 951 "SRAM [$inst getName] taken off [$net getName] for the tree"
+}
+if {[llength $::prc_sram_clocks] == 0} {
+  utl::error FLW 952 "no SRAM found to take off the tree"
+}
+
+# The platform's clock wire estimate is 51 ohm/um, while the tree's trunks
+# run on M5 at 19. The slice's insertion delay is balanced against this
+# estimate, so it should be close to the routed wire.
+set_wire_rc -clock -layer M5
