@@ -14,6 +14,8 @@ all: check
 
 include flow/top/top.mk
 include tests/scan_shift/scan_shift.mk
+include flow/handoff/handoff.mk
+include flow/flat/flat.mk
 
 # sources
 lint:
@@ -68,7 +70,20 @@ signoff-slice:
 signoff-top:
 	signoff run signoff/prc_top.toml -j $(SIGNOFF_JOBS)
 
-signoff: slice slice-views top-place signoff-slice signoff-top
+# The whole run: both levels to GDS, then every check. A failing check does
+# not stop the others, and the run fails at the end if any did.
+SIGNOFF_CHECKS = signoff-slice signoff-top flat-timing scan-shift four-state handoff
+
+signoff:
+	$(MAKE) slice
+	$(MAKE) slice-views
+	$(MAKE) top
+	@failed=""; \
+	for step in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 clean:
-	rm -rf build/prc_slice build/prc_top build/signoff
+	rm -rf build/prc_slice build/prc_top build/signoff build/flat build/scan_shift build/targets build/handoff
