@@ -79,12 +79,29 @@ set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set scan_inputs [get_ports {scan_en test_mode scan_in*}]
 set scan_outputs [get_ports scan_out*]
 
+# The last chain holds the apb_clk flops (scan_stitch.tcl), so its two
+# ports are timed on apb_clk in every mode.
+set apb_scan_inputs [get_ports {scan_in[18]}]
+set apb_scan_outputs [get_ports {scan_out[18]}]
+set core_scan_inputs {}
+foreach port $scan_inputs {
+  if {[get_full_name $port] ne {scan_in[18]}} {
+    lappend core_scan_inputs $port
+  }
+}
+set core_scan_outputs {}
+foreach port $scan_outputs {
+  if {[get_full_name $port] ne {scan_out[18]}} {
+    lappend core_scan_outputs $port
+  }
+}
+
 if {$mode eq "shift"} {
   # tester timing while shifting
   foreach {outside inputs outputs} [list \
-      $core_outside [concat $beam_inputs $meas_inputs $scan_inputs] \
-        [concat $meas_outputs $antenna_outputs $scan_outputs] \
-      $apb_outside $apb_inputs $apb_outputs] {
+      $core_outside [concat $beam_inputs $meas_inputs $core_scan_inputs] \
+        [concat $meas_outputs $antenna_outputs $core_scan_outputs] \
+      $apb_outside [concat $apb_inputs $apb_scan_inputs] [concat $apb_outputs $apb_scan_outputs]] {
     set_input_delay {*}$outside -max 3000 $inputs
     set_input_delay {*}$outside -min 0 $inputs
     set_output_delay {*}$outside -max 3000 $outputs
@@ -115,31 +132,24 @@ if {$mode eq "shift"} {
   # on core_clk. The tester holds them in functional mode, so they get a
   # short budget of 100 ps each way: the chains start and end in slices
   # across the die from the east edge.
+  # In functional mode scan_en and test_mode are held by case analysis.
   if {$mode eq "func"} {
-    set scan_inputs [get_ports scan_in*]
-  }
-  # The last chain holds the apb_clk flops (scan_stitch.tcl), so its two
-  # ports are timed on apb_clk.
-  set core_scan_inputs {}
-  foreach port $scan_inputs {
-    if {[get_full_name $port] ne {scan_in[18]}} {
-      lappend core_scan_inputs $port
+    set held {}
+    foreach port $core_scan_inputs {
+      if {[get_full_name $port] ni {scan_en test_mode}} {
+        lappend held $port
+      }
     }
-  }
-  set core_scan_outputs {}
-  foreach port $scan_outputs {
-    if {[get_full_name $port] ne {scan_out[18]}} {
-      lappend core_scan_outputs $port
-    }
+    set core_scan_inputs $held
   }
   set_input_delay {*}$core_outside -max 100 $core_scan_inputs
   set_input_delay {*}$core_outside -min 0 $core_scan_inputs
   set_output_delay {*}$core_outside -max 100 $core_scan_outputs
   set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-  set_input_delay {*}$apb_outside -max 100 [get_ports {scan_in[18]}]
-  set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[18]}]
-  set_output_delay {*}$apb_outside -max 100 [get_ports {scan_out[18]}]
-  set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[18]}]
+  set_input_delay {*}$apb_outside -max 100 $apb_scan_inputs
+  set_input_delay {*}$apb_outside -min 0 $apb_scan_inputs
+  set_output_delay {*}$apb_outside -max 100 $apb_scan_outputs
+  set_output_delay {*}$apb_outside -min 0 $apb_scan_outputs
 
   # The flow mode leaves scan_en and test_mode free, so that the shift paths
   # get hold repair. Their setup at 904 ps is no mode's: the functional mode

@@ -198,12 +198,12 @@ The top was planned at about 464 by 270 um, from four slices of 112 um and three
 Clock tree and gating
 ---------------------
 
-The core clock enters at the west end of the spine. Each slice has a root clock gate at its clock pin, so an idle slice stops its whole tree. The top's tree brings every top ``core_clk`` sink, the root, the stations and the tracker SRAM included, to the slice register arrival taken from the slice's timing view (about 250 ps at SS and 150 ps at FF). The whole core domain is then balanced as one, and the boundary paths see only the unshared branches. Gate test enables are driven by ``scan_en``.
+The core clock enters at the west end of the spine. Each slice has a root clock gate at its clock pin, so an idle slice stops its whole tree. The top's tree brings every top ``core_clk`` sink, the stations and the tracker SRAM included, to the slice register arrival, which is the arrival at a slice's clock pin plus the insertion delay of the slice's timing view (210 to 266 ps at SS). The tree builder already balances the slices' pins against the top's registers with that insertion delay. Our clock-tree hook then measures both means and adds the same buffers in front of every slice's clock pin until they agree within half a buffer, and it clocks the tracker SRAM from a leaf of the tracker's register tree, because the tree builder would give it a macro tree of its own. The whole core domain is then balanced as one, and the boundary paths see only the unshared branches. Gate test enables are driven by ``scan_en``.
 
 Power and IR
 ------------
 
-The top's grid is an M8 and M9 mesh fed at the bumps, taken as a 50 um array for each rail with one feed point under each pad. M7 straps carry it down to the slices' M6 pins and the spine's M5 and M6 straps. The 3% static drop is shared between the levels: 1.0% for the slice's own grid and 2.0% for the top, since the two add. For IR analysis each 256x128 adds 5 mW and the 64x256 adds 3 mW.
+The top's grid is an M8 and M9 mesh fed at the bumps. Each rail has a bump every 50 um in both directions, on its own M9 straps, and the VSS array is offset from the VDD array by 12.5 um in x and 25 um in y. A 16 um pad lands on one strap, so the IR check feeds each bump at three points along that strap, 6 um apart (``tools/bump_sources.py`` writes them into ``signoff/prc_top_bumps.toml``). M7 straps carry it down to the slices' M6 pins and the spine's M5 and M6 straps. The 3% static drop is shared between the levels: 1.0% for the slice's own grid and 2.0% for the top, since the two add. For IR analysis each 256x128 adds 5 mW and the 64x256 adds 3 mW.
 
 Test
 ----

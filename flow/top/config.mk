@@ -95,12 +95,18 @@ export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRC_SDC               := $(SDC_FILE)
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 
 # route
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+# Clock nets stay on M4 and above. On M2 and M3 a leaf net of the first
+# routed top reached 253 ps of slew at SS, and 141 clock pins broke the
+# 60 ps limit at TT. The repair after global routing keeps a slew margin,
+# since 16 signal pins came out over the limit once extracted.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+export SLEW_MARGIN           = 20
 
 # final
 # The slices' layout is merged into the top's GDS. The tracker SRAM has no
