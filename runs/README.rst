@@ -16,6 +16,8 @@ slice run3 (sign-off)        d260f7b     routed, GDS      +22.9        0        
 top fourth (run3 views)      d260f7b     3_place          -153.1       -1,713      .          .         .          447 um wide, 29,504 own cells
 top fifth (floorplan fix)    066f698     3_place          -114.1       -870        .          .         .          447 um wide
 top sixth (tracker CSA)      7b7ffe1     3_place          -37.8        -72         .          .         .          447 um wide, 28,772 own cells
+top seventh (sign-off run1)  4743905     routed, GDS      +1.3 func   0 func      -0.7       0         0          446.7 x 271.1 um, 35,067 cells
+slice run5 (sign-off)        4743905     routed, GDS      +22.9        0           +14.4      0         0          same layout as run3, current top RTL
 ===========================  ==========  ===============  ===========  ==========  =========  ========  =========  ===================================
 
 Records
@@ -26,3 +28,5 @@ Records
 - ``top-place.rst``: the first top placement on placed slice views.
 - ``slice-route-run1.rst``: the slice to GDS and its two whole sign-off runs.
 - ``slice-lane-rework.rst``: carry-save MAC lanes, and the slice meeting setup and hold.
+- ``top-clock-tree.rst``: the top's tree balanced to the slice registers, and the tracker's late gate enable.
+- ``top-signoff-run1.rst``: the top routed to GDS and its first whole sign-off run.
