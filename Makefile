@@ -16,6 +16,7 @@ include flow/top/top.mk
 include tests/scan_shift/scan_shift.mk
 include flow/handoff/handoff.mk
 include flow/flat/flat.mk
+include tools/targets/targets.mk
 
 # sources
 lint:
@@ -72,7 +73,7 @@ signoff-top:
 
 # The whole run: both levels to GDS, then every check. A failing check does
 # not stop the others, and the run fails at the end if any did.
-SIGNOFF_CHECKS = signoff-slice signoff-top flat-timing scan-shift four-state handoff
+SIGNOFF_CHECKS = signoff-slice signoff-top flat-timing scan-shift four-state targets handoff
 
 signoff:
 	$(MAKE) slice

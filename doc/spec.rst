@@ -191,9 +191,9 @@ Each domain has its own reset, asserted asynchronously and released through ``pr
 Floorplan
 ---------
 
-The slice core is sized from the 54% utilization target, counted as standard cells, taps and macros over the core area. At 25,000 cells (about 3,200 um2 with scan flops) and two banks of 16.72 x 84 um (2,809 um2 together), that is about 11,100 um2, or 112 um wide and 100 um high. Synthesis gave 3,538 um2 of cells, so the floorplan script, which sizes the core from the synthesized netlist, made the core 121.8 x 100.4 um (die 122.9 x 101.5 um) at 53.8%. The banks stand against the west edge (mirrored, pins facing east) and the east edge (pins facing west), flush with the core edge so that no short rows form beside them. Data flows from the north edge (boundary registers, write assembly, bank addresses) through the four lanes between the banks to the output registers along the south edge. Signals route on M1 to M6 with pins on M5. Power uses M1 and M2 rails, M5 and M6 straps, and M6 straps as the slice's supply pins.
+The slice core is sized from the 54% utilization target, counted as standard cells, taps and macros over the core area. At 25,000 cells (about 3,200 um2 with scan flops) and two banks of 16.72 x 84 um (2,809 um2 together), that is about 11,100 um2, or 112 um wide and 100 um high. The floorplan script sizes the core from the synthesized netlist. With the carry-save MAC lanes that gave a core of 106.5 x 100.4 um (die 107.6 x 101.5 um) at 54.0%, and 56.8% once routed. The banks stand against the west edge (mirrored, pins facing east) and the east edge (pins facing west), flush with the core edge so that no short rows form beside them. Data flows from the north edge (boundary registers, write assembly, bank addresses) through the four lanes between the banks to the output registers along the south edge. Signals route on M1 to M6 with pins on M5. Power uses M1 and M2 rails, M5 and M6 straps, and M6 straps as the slice's supply pins.
 
-The top was planned at about 464 by 270 um, from four slices of 112 um and three channels of about 4 um in a row of 460 um. With the slice as built the die is 508.0 x 271.1 um, and the flow computes it from the slice's abstract. Two rows of 100 um, a spine of about 56 um and two strips of 6 um along the north and south die edges make the height. The lower row's slices are placed R0 and the upper row's MX, so every slice takes its inputs from the spine and drives its outputs at its outer edge, and pin order along the spine is the same in both rows. The channels hold no cells, well under the 12 um limit. The strips hold the output buffers of ``ant_*``. The spine holds from west to east the APB registers and crossings, the input stage, the tracker and its SRAM, the weight generator, the rotator with the broadcast root at the centre, and one station at the centre of each column. The top routes signals on M1 to M7 (over the slices only M7), and M8 and M9 carry power.
+The top was planned at about 464 by 270 um, from four slices of 112 um and three channels of about 4 um in a row of 460 um. With the slice as built the die is 446.7 x 271.1 um, and the flow computes it from the slice's abstract. Two rows of 100 um, a spine of about 56 um and two strips of 6 um along the north and south die edges make the height. The lower row's slices are placed R0 and the upper row's MX, so every slice takes its inputs from the spine and drives its outputs at its outer edge, and pin order along the spine is the same in both rows. The channels are 4.0 um wide and hold no cells, well under the 12 um limit. The strips hold the output buffers of ``ant_*``. The spine holds from west to east the APB registers and crossings, the input stage, the tracker and its SRAM, the weight generator, the rotator with the broadcast root at the centre, and one station at the centre of each column. The top routes signals on M1 to M7 (over the slices only M7), and M8 and M9 carry power.
 
 Clock tree and gating
 ---------------------

@@ -30,3 +30,4 @@ Records
 - ``slice-lane-rework.rst``: carry-save MAC lanes, and the slice meeting setup and hold.
 - ``top-clock-tree.rst``: the top's tree balanced to the slice registers, and the tracker's late gate enable.
 - ``top-signoff-run1.rst``: the top routed to GDS and its first whole sign-off run.
+- ``rtl-freeze.rst``: the RTL freeze, with the outlines and utilization it gives.
