@@ -63,7 +63,21 @@ Level                      Chains              Flops per chain
 =========================  ==================  =========================
 slice                      2                   913 and 913
 top, through the slices    16 (two a slice)    913
-top, own flops             3                   1,831, 1,832 and 454
+top, own flops             3                   1,835, 1,836 and 454
 =========================  ==================  =========================
 
-The ten synchronizer flops of the register block are held out of the chains, so that no chain ends on a first stage. The figures above come from the routed slice and a top netlist written from a placed database. The top's routed netlist must pass the same run.
+The ten synchronizer flops of the register block are held out of the chains, so that no chain ends on a first stage. The figures above come from the routed slice (run3 layout) and the routed top of sign-off run2, where every chain passed, the eight sleeping slices included.
+
+Flat timing
+-----------
+
+``make flat-timing`` times both levels as one netlist in OpenSTA. It reads the top's and the slice's final netlists from their sign-off runs, links the eight slice instances, and reads each level's extracted SPEF, the slice's once per instance with its path. Each mode and corner (functional and shift, SS and FF) runs in a session of its own, with the top's SDC read after ``::clock_tree_built`` is set, so the port budgets count from the mean register arrival as at sign-off. The shift mode reads run-time copies of the kit's sequential views without the clock gates' ``when`` condition on GCLK, which OpenSTA cannot resolve once SE is held at 1.
+
+For each instance and each slice port group (``rst_n``, ``clk_en``, ``bcast_*``, ``wgt_*``, ``cfg_shift*``, ``scan_in*``, ``ant_*``, ``scan_out*``) it records the worst setup and hold slack of the paths through those pins, and for the top and each slice the clock arrival at the registers. The summary fails on a violation, an unconstrained endpoint, more than five loaded drivers without parasitics, or a session whose output is missing a section. ``make flat-timing-negative`` gives it a missing SPEF, a slice that does not link and a cut output, and each must fail.
+
+Targets the command does not measure
+------------------------------------
+
+``make targets`` covers the SLVT share per level and in total, the slice utilization, the channels between slices, the latency in every instance (from the bench's log) and the idle power.
+
+Idle power is the average over a real uplink slot of 552,960 cycles. The gate-level netlists replay the idle case in Verilator (``tools/targets/power_replay.sv``, zero delay) and OpenSTA reports the standard-cell power at TT with each level's SPEF. A window of 9,100 cycles holds a tick, its prediction, its whole weight pass and five measurements, and a window of 900 cycles after it holds neither pass nor measurements. The slot average weights the first by 9,100 cycles and the second by the rest of the slot, and the full load comes from the sustained workload between its first and last antenna word. The idle case has no measurements outside the 600 to 9,000 cycles after each tick, so the quiet part of a slot is taken without tracker traffic. ``make targets-negative`` gives each script a bad input that must fail.

@@ -15,7 +15,7 @@ PRC_SLICE_RUN    = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow
 # early view whose figures are estimates.
 SLICE_VIEW_STAGE ?= 6_final
 
-.PHONY: top-synth top-place top-cts top-route top top-place-report top-floorplan-check top-floorplan-check-negative slice-views slice-views-check-negative
+.PHONY: top-synth top-place top-cts top-route top top-eco top-place-report top-floorplan-check top-floorplan-check-negative slice-views slice-views-check-negative
 
 # synthesis, with the slice as a black box
 top-synth:
@@ -39,6 +39,17 @@ top-route:
 
 top:
 	$(PRC_TOP_FLOW) finish
+
+# ECO on the routed database: clock leaves over 50 ps of slew are split, and
+# the rest is repaired. The result is the flow variant eco, whose final
+# report and GDS are written by the stock steps.
+PRC_TOP_ECO = $(PRC_TOP_WORK)/results/asap7/prc_top/eco
+
+top-eco:
+	@test -f $(PRC_TOP_RESULTS)/6_final.spef || { echo "top-eco: no routed top in $(PRC_TOP_RESULTS)"; exit 1; }
+	ECO_CLOCK_SLEW=50 ECO_RESULTS=$(PRC_TOP_ECO) $(PRC_TOP_FLOW) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$(PRC_TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 top-place-report:
 	for mode in flow func; do \

@@ -319,6 +319,8 @@ module power_replay;
       if (apb_access && apb_pready === 1'b1) begin
         apb_busy   = 1'b0;
         apb_access = 1'b0;
+        if (apb_kind[apb_next] != "W")
+          $display("REPLAY read edge %0d addr 0x%03h data %08h", core_edge, apb_paddr, apb_prdata);
         if (apb_kind[apb_next] == "P") begin
           apb_reads++;
           if ((apb_prdata & apb_mask[apb_next]) == (apb_data[apb_next] & apb_mask[apb_next])

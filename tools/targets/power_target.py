@@ -377,7 +377,7 @@ def main():
     coverage = min(figures[name]["coverage_pct"] for name in RUNS)
     sources = [args.top_netlist, args.slice_netlist, args.slice_spef] + ([args.top_spef] if args.top_spef else [])
     write_result(args.result, "idle_power",
-                 f"{ratio:.2f}% ({idle * 1e3:.3f} of {full * 1e3:.3f} mW, coverage {coverage:.1f}%)",
+                 f"{ratio:.2f}% ({idle * 1e3:.3f} of {full * 1e3:.3f} mW, coverage {coverage:.2f}%)",
                  f"at most {args.limit:g}% of full load", not problems, sources, args.label)
     sys.exit(0 if not problems else 1)
 

@@ -9,7 +9,6 @@ TARGETS_JOBS     ?= 3
 # inputs, final files by default
 TARGETS_SLICE_NETLIST ?= build/prc_slice/results/asap7/prc_slice/base/6_final.v
 TARGETS_SLICE_ODB     ?= build/prc_slice/results/asap7/prc_slice/base/6_final.odb
-TARGETS_SLICE_SPEF    ?= build/signoff/prc_slice_run4/parasitics/TT.spef
 TARGETS_TOP_SDC       ?= constraints/prc_top.sdc
 
 # TARGETS_DEV=1 takes the placed top of the fifth run before routing. Its
@@ -19,12 +18,10 @@ TARGETS_DEV ?= 0
 ifeq ($(TARGETS_DEV),1)
 TARGETS_TOP_ODB     ?= build/prc_top_fifth/results/asap7/prc_top/base/3_place.odb
 TARGETS_TOP_NETLIST ?= $(TARGETS_OUT)/dev/prc_top_3_place.v
-TARGETS_TOP_SPEF    ?=
 TARGETS_LABEL       ?= estimate
 else
 TARGETS_TOP_ODB     ?= build/prc_top/results/asap7/prc_top/base/6_final.odb
 TARGETS_TOP_NETLIST ?= build/prc_top/results/asap7/prc_top/base/6_final.v
-TARGETS_TOP_SPEF    ?= build/signoff/prc_top/parasitics/TT.spef
 TARGETS_LABEL       ?=
 endif
 
