@@ -79,7 +79,6 @@ signoff:
 	$(MAKE) slice
 	$(MAKE) slice-views
 	$(MAKE) top
-	$(MAKE) top-eco
 	@failed=""; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \

@@ -18,6 +18,7 @@ top fifth (floorplan fix)    066f698     3_place          -114.1       -870     
 top sixth (tracker CSA)      7b7ffe1     3_place          -37.8        -72         .          .         .          447 um wide, 28,772 own cells
 top seventh (sign-off run1)  4743905     routed, GDS      +1.3 func   0 func      -0.7       0         0          446.7 x 271.1 um, 35,067 cells
 top eighth (sign-off run2)   5c22638     routed, GDS      -4.3         -4.3        -1.7       0         0          446.7 x 271.1 um, 36,276 cells, IR 3.73%
+top ECO attempt 5            d1f4ec4     ECO routing      .            .           .          0         2,076+     not converged, no database
 slice run5 (sign-off)        4743905     routed, GDS      +22.9        0           +14.4      0         0          same layout as run3, current top RTL
 ===========================  ==========  ===============  ===========  ==========  =========  ========  =========  ===================================
 
@@ -32,5 +33,6 @@ Records
 - ``top-clock-tree.rst``: the top's tree balanced to the slice registers, and the tracker's late gate enable.
 - ``top-signoff-run1.rst``: the top routed to GDS and its first whole sign-off run.
 - ``top-signoff-run2.rst``: the second whole top run, with four checks left.
+- ``top-eco-attempt.rst``: the ECO stage on the routed top, which did not finish routing.
 - ``rtl-freeze.rst``: the RTL freeze, with the outlines and utilization it gives.
 - ``flat-timing-first.rst``: the first flat timing across both levels, with the slice port groups' slack before the constraint revision.

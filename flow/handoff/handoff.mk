@@ -2,7 +2,7 @@
 
 HANDOFF_DIR   ?= $(CURDIR)/build/handoff
 HANDOFF_SLICE  = $(CURDIR)/build/prc_slice/results/asap7/prc_slice/base
-HANDOFF_TOP    = $(CURDIR)/build/prc_top/results/asap7/prc_top/eco
+HANDOFF_TOP    = $(CURDIR)/build/prc_top/results/asap7/prc_top/base
 HANDOFF_VIEWS  = $(CURDIR)/build/prc_slice/views
 
 .PHONY: handoff
