@@ -34,12 +34,12 @@ First review
      - medium
      - Synchronous resets behind closed gates never act. ``meas_ready`` stayed high in the cycle reset arrived.
      - Every gate enable ORed with its reset. ``meas_ready`` ANDed with the asynchronously asserted synchronizer output.
-     - four-state simulation (first full pass), ``reset_core``
+     - four-state simulation (``make four-state``, with every gate closed at reset), ``reset_core``
    * - R5
      - medium
      - A sleeping slice never sees ``clk_en``, ``rst_n`` or ``scan_en`` change when they are registered behind the gate.
      - These three drive the root gate and test enables directly. The reset copy sits behind the gate.
-     - ``after_reset``, scan shift simulation (first full pass)
+     - ``after_reset``, scan shift simulation (``make scan-shift``: all eight slices shift from asleep on the routed top)
    * - R6
      - medium
      - A late weight pass mixed slot n angles with slot n+1 Doppler.
@@ -54,12 +54,12 @@ First review
      - high
      - Delay-matching only the stations moved about 1,000 bits of hold failure to the root-to-station paths.
      - Every top ``core_clk`` sink balanced to the slice register arrival. ``clk_en`` from a balanced register.
-     - top clock-tree run, flat timing
+     - top clock-tree runs (``runs/top-clock-tree.rst``: 2,716 hold buffers after the tree in the seventh run, 3,404 with the 15 ps margin of the eighth, and 468 more after global routing), clock arrival by level in flat timing (``runs/flat-timing-first.rst``)
    * - R9
      - medium
      - About 10 ps of hold margin at the slice boundary at FF after OCV.
      - The slice constraint set gives inputs a hold budget (input ``-min``). The slice flow adds the delay cells.
-     - flat timing at FF, per-instance slack
+     - flat timing at FF, per-instance slack (``runs/flat-timing-first.rst``: boundary hold 26 ps or more in every instance)
 
 Second review
 -------------
