@@ -16,6 +16,7 @@ Figures come from the runs listed in `runs/README.rst`, at the commits named the
 | Beam input to last antenna sample | at most 29 cycles, same in all 8 | 20 in all eight | bench and gate-level workload |
 | Slice cells (synthesis) | plan 25,000, ceiling 50,000 | 21,686 | slice run3 |
 | Top's own cells (synthesis) | plan 15,000, ceiling 30,000 | 28,628 (1.9 times the plan) | top run2 |
+| Placed setup at SS (trial bound) | within 45 ps of the period | slice 0.0 ps (run3); top -37.8 ps (sixth run, 7b7ffe1), 0.0 ps (eighth run) | `runs/top-place.rst` |
 | Slice setup and hold, SS and FF, both modes | no violation | setup +22.9 ps, hold +14.4 ps | slice run5, SIGNOFF PASS |
 | Top setup, SS, functional | no violation | -4.3 ps (1 endpoint, open) | top run2 |
 | Top hold, FF, both modes | no violation | -1.7 ps (1 endpoint, open) | top run2 |
