@@ -19,6 +19,6 @@ Attempt     Change                                                Outcome
 5           flops and gates barred from resizing (set_dont_use)   the same DRT-1231; after it the wires of the 64 nets within 1.5 um of that pin were taken off, and routing went on
 ==========  ====================================================  ==============================================
 
-The flop whose SE pin lost its access is unchanged in the ECO, and so are its neighbours, so the wires kept from the first routing must cover its access points. In attempt 5 the router then needed its full passes over the die: 1,575, 300 and 2,076 violations in the first three, at about six minutes each, and it had not converged when the session ended. No ECO database was written, and sign-off still judges run2.
+The flop whose SE pin lost its access is unchanged in the ECO, and so are its neighbours, so the wires kept from the first routing must cover its access points. In attempt 5 the router then needed its full passes over the die, at about six minutes each: 1,575, 300, 2,076, 593, and then 289 in three passes in a row. It was stopped there, since it no longer converged. No ECO database was written, and sign-off still judges run2.
 
 Next: take the wires off every net within a wider box around each new or moved cell before routing, or keep the guides and route every net again, which the tool notes report as about 20 minutes on a block of this size.

@@ -63,7 +63,7 @@ It runs the model's unit tests, checks the generated cases and sine table, runs 
 
 ## Open
 
-- The top misses clock slew at TT on 18 leaves of its clock tree, setup by 4.3 ps and hold by 1.7 ps on one path each, and one signal slew by 3 ps. The ECO stage (`make top-eco`, `flow/top/eco.tcl`, not yet part of `make signoff`) splits the leaves and repairs the rest. Its detailed routing first stopped on a pin without an access point (DRT-1231), and once the wires around that pin were taken off it ran but had not converged when the session ended (1,575, 300 and 2,076 violations in its first three passes), so no ECO database has been signed off.
+- The top misses clock slew at TT on 18 leaves of its clock tree, setup by 4.3 ps and hold by 1.7 ps on one path each, and one signal slew by 3 ps. The ECO stage (`make top-eco`, `flow/top/eco.tcl`, not yet part of `make signoff`) splits the leaves and repairs the rest. Its detailed routing first stopped on a pin without an access point (DRT-1231), and once the wires around that pin were taken off it ran but stopped converging at 289 violations (`runs/top-eco-attempt.rst`), so no ECO database has been signed off.
 - The top's static IR drop is 3.73% against its 2.0% share. The M7 to M9 straps are too thin at 1.8 W/mm2; widening them needs a new floorplan and everything after it.
 - The slice constraint set is still version 1. Its one revision from the flat slack (`runs/flat-timing-first.rst`) is not made yet.
 - The top's own logic is 1.9 times its 15,000-cell plan (rotator 6,900, tracker 6,300, weight generator 4,700, stations 3,000), within the 30,000 ceiling.
