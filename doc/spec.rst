@@ -177,12 +177,12 @@ Holds the shadows, the commit handshake (a four-phase request and acknowledge th
 Clocks, resets and modes
 ------------------------
 
-===========  =========  ======================  ==========
-Clock        Port       Functional              Scan shift
-===========  =========  ======================  ==========
-core_clk     core_clk   0.9042 ns (1,105.92 MHz) 10 ns
-apb_clk      apb_clk    5.0 ns (200 MHz)        10 ns
-===========  =========  ======================  ==========
+===========  =========  ========================  ==========
+Clock        Port       Functional                Scan shift
+===========  =========  ========================  ==========
+core_clk     core_clk   0.9042 ns (1,105.92 MHz)  10 ns
+apb_clk      apb_clk    5.0 ns (200 MHz)          10 ns
+===========  =========  ========================  ==========
 
 The two clocks are asynchronous. Setup uncertainty is 27 ps and hold uncertainty 8 ps on both, with 5% OCV. The modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift`` (both at 1). Only ``prc_sync`` carries signals between the domains, and every crossing is a four-phase request and acknowledge whose data is held while it crosses. These paths keep a ``set_max_delay`` of 0.9 ns with ``set_false_path -hold``, and so do the asynchronous reset inputs.
 

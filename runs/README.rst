@@ -16,7 +16,7 @@ slice run3 (sign-off)        d260f7b     routed, GDS      +22.9        0        
 top fourth (run3 views)      d260f7b     3_place          -153.1       -1,713      .          .         .          447 um wide, 29,504 own cells
 top fifth (floorplan fix)    066f698     3_place          -114.1       -870        .          .         .          447 um wide
 top sixth (tracker CSA)      7b7ffe1     3_place          -37.8        -72         .          .         .          447 um wide, 28,772 own cells
-top seventh (sign-off run1)  4743905     routed, GDS      +1.3 func   0 func      -0.7       0         0          446.7 x 271.1 um, 35,067 cells
+top seventh (sign-off run1)  4743905     routed, GDS      +1.3 func    0 func      -0.7       0         0          446.7 x 271.1 um, 35,067 cells
 top eighth (sign-off run2)   5c22638     routed, GDS      -4.3         -4.3        -1.7       0         0          446.7 x 271.1 um, 36,276 cells, IR 3.73%
 top ECO attempt 5            d1f4ec4     ECO routing      .            .           .          0         289        stopped, not converging
 slice run5 (sign-off)        4743905     routed, GDS      +22.9        0           +14.4      0         0          same layout as run3, current top RTL
