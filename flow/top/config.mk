@@ -40,6 +40,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_
 # and the rotator's 20-gate phase path stayed 24 ps short in LVT after the
 # tree of the first run with this grid.
 export PRC_REPAIR_DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+# delay cells for hold repair alone (cts.tcl, grt_pre.tcl)
+export PRC_HOLD_CELLS          = HB*xp67_ASAP7_75t_L
 
 # macros and corners
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
@@ -90,6 +92,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export SLICE_CHAIN_FLOPS    = 913
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export IO_PLACER_H          = M4
+# The 346 west pins sat on every second M4 track over the spine's upper
+# 33 um, and detailed routing of the first clean run left all its last
+# violations there. Three tracks apart they take 50 of the spine's 54 um.
+export PLACE_PINS_ARGS      = -min_distance 3 -min_distance_in_tracks
 export IO_PLACER_V          = M5
 export PLACE_DENSITY        = 0.55
 

@@ -245,7 +245,15 @@ source $::env(PRC_SDC)
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $::env(PRC_REPAIR_DONT_USE)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold repair may use the kit's delay cells, which the platform bars with
+# the other weak cells. With BUFx2 alone, the beam inputs took about nine
+# buffers a bit in the west end of the spine, and detailed routing did not
+# converge there.
+unset_dont_use [get_lib_cells $::env(PRC_HOLD_CELLS)]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells $::env(PRC_HOLD_CELLS)]
 detailed_placement
 check_placement -verbose
 prc::clock::report $slice_insertion

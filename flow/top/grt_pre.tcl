@@ -3,6 +3,18 @@
 # The stock step applies DONT_USE_CELLS again just before its repair.
 set ::env(DONT_USE_CELLS) $::env(PRC_REPAIR_DONT_USE)
 
+# The stock repair after routing runs setup and hold in one call. We split
+# it so that only hold repair gets the delay cells, as after the tree.
+if {[info commands ::prc_stock_repair_timing] eq ""} {
+  rename ::repair_timing_helper ::prc_stock_repair_timing
+  proc ::repair_timing_helper {args} {
+    ::prc_stock_repair_timing -setup {*}$args
+    unset_dont_use [get_lib_cells $::env(PRC_HOLD_CELLS)]
+    ::prc_stock_repair_timing -hold {*}$args
+    set_dont_use [get_lib_cells $::env(PRC_HOLD_CELLS)]
+  }
+}
+
 # The incremental routing after repair overflowed by one track in a few
 # horizontal cells along the slices' north edges, where the station buses
 # turn into the pins. It then dropped the tree's non-default rules on four
