@@ -86,10 +86,10 @@ signoff-top:
 # The whole run: both levels to GDS, then every check. A failing check does
 # not stop the others, and the run fails at the end if any did. Checks run
 # beside the build where their inputs are ready: the slice's sign-off and the
-# four-state and clock gate runs during the top's layout, scan shift and the
-# targets during the top's sign-off, then flat timing, which reads both
-# sign-off runs' SPEF, and the hand-off views, which take its reports. Each
-# step's log is in build/signoff_steps.
+# four-state and clock gate runs during the top's layout, scan shift during
+# the top's sign-off, then the targets and flat timing, which read both
+# sign-off runs' netlists and SPEF, and the hand-off views, which take the
+# flat reports. Each step's log is in build/signoff_steps.
 SIGNOFF_STEPS = build/signoff_steps
 
 signoff-step-%:
@@ -110,8 +110,8 @@ signoff:
 	$(MAKE) top-synth PRC_TOP_CORES=8
 	$(MAKE) -j4 top signoff-step-signoff-slice signoff-step-four-state signoff-step-clock-gating PRC_TOP_CORES=8 \
 	  STEP_ARGS="SIGNOFF_JOBS=4 SIGNOFF_RECORD=$(SIGNOFF_RECORD)"
-	$(MAKE) -j3 signoff-step-signoff-top signoff-step-scan-shift signoff-step-targets STEP_ARGS="SIGNOFF_RECORD=$(SIGNOFF_RECORD)"
-	$(MAKE) signoff-step-flat-timing STEP_ARGS=FLAT_CPUS=0-3
+	$(MAKE) -j2 signoff-step-signoff-top signoff-step-scan-shift STEP_ARGS="SIGNOFF_RECORD=$(SIGNOFF_RECORD)"
+	$(MAKE) -j2 signoff-step-targets signoff-step-flat-timing STEP_ARGS=FLAT_CPUS=0-3
 	$(MAKE) signoff-step-handoff STEP_ARGS="HANDOFF_JOBS=8 HANDOFF_CPUS=4-11"
 	@failed=$$(cd $(SIGNOFF_STEPS) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' '); \
 	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \

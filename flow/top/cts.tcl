@@ -148,6 +148,79 @@ proc prc::clock::delay_slice {inst} {
 }
 
 set_propagated_clock [all_clocks]
+
+# ungated registers
+# The tree builder gives the registers outside the clock gates a tree of
+# their own (clkbuf_regs_*), behind a chain of delay buffers that balances
+# it against the slices' clock pins. In the first top routed with this
+# tree, the chain left those registers about 60 ps after the other sinks at
+# SS, and 40 port registers (the reset synchronizer, sc_valid, meas_ready)
+# broke sign-off's port skew of 5% of the period. Buffers are taken off the
+# root end of the chain until the group is within half a buffer of the
+# mean of the top's sinks.
+proc prc::clock::register_pins {net} {
+  set pins {}
+  foreach sink [prc::clock::sinks $net] {
+    set inst [$sink getInst]
+    if {[regexp {^(ICG|prc_slice|fakeram)} [[$inst getMaster] getName]]} continue
+    set pin [get_pins -quiet "[$inst getName]/[[$sink getMTerm] getName]"]
+    if {[llength $pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc prc::clock::mean_arrival {pins} {
+  set values [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc prc::clock::top_mean {} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    if {![regexp {^(ICG|prc_slice)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return [prc::clock::mean_arrival $pins]
+}
+
+# Takes the delay buffer that drives the root out of the chain.
+proc prc::clock::shorten_chain {root} {
+  set input [$root findITerm A]
+  set net [$input getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    return 0
+  }
+  set buffer [$driver getInst]
+  if {![string match *delaybuf* [$buffer getName]] || [llength [$net getITerms]] != 2} {
+    return 0
+  }
+  set upstream [[$buffer findITerm A] getNet]
+  $input disconnect
+  $input connect $upstream
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  return 1
+}
+
+estimate_parasitics -placement
+foreach root [$block getInsts] {
+  if {![string match clkbuf_regs_*core_clk [$root getName]]} continue
+  set pins [prc::clock::register_pins [[$root findITerm Y] getNet]]
+  set removed 0
+  for {set round 0} {$round < 10} {incr round} {
+    set offset [expr {[prc::clock::mean_arrival $pins] - [prc::clock::top_mean]}]
+    if {$offset < 12.5 || ![prc::clock::shorten_chain $root]} break
+    incr removed
+    estimate_parasitics -placement
+  }
+  utl::info FLW 969 [format "clock: %d registers under %s %.1f ps from the top's mean, %d delay buffers taken out" \
+    [llength $pins] [$root getName] [expr {[prc::clock::mean_arrival $pins] - [prc::clock::top_mean]}] $removed]
+}
+
 set offsets [prc::clock::report $slice_insertion]
 set slice_insts {}
 foreach cell [get_cells -filter "ref_name == prc_slice"] {
@@ -221,20 +294,35 @@ proc prc::clock::station_arrival {names} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-set station_flops {}
+# A station's flops can lie far apart (one sat 107 um from the other two,
+# and its clock pin had 91 ps of slew at TT), so flops within 20 um of each
+# other share a chain, and the others get chains of their own.
+set station_groups {}
 foreach {name station} $::prc_station_clocks {
-  dict lappend station_flops $station $name
+  lassign [prc::clock::pin_position [[$block findInst $name] findITerm CLK]] x y
+  set group 0
+  while {[dict exists $station_groups ${station}_$group]} {
+    lassign [dict get $station_groups ${station}_$group] group_x group_y members
+    if {abs($x - $group_x) + abs($y - $group_y) < 20000} break
+    incr group
+  }
+  if {[dict exists $station_groups ${station}_$group]} {
+    dict set station_groups ${station}_$group [list $group_x $group_y [concat $members [list $name]]]
+  } else {
+    dict set station_groups ${station}_$group [list $x $y [list $name]]
+  }
 }
 set step 25.0
-dict for {station names} $station_flops {
+dict for {group entry} $station_groups {
+  set names [lindex $entry 2]
   for {set round 0} {$round < 10} {incr round} {
     set offset [expr {[prc::clock::station_arrival $names] - $::prc_clock_top_mean}]
     if {$offset > -$step / 2.0} break
-    prc::clock::delay_pins [lmap name $names {[$block findInst $name] findITerm CLK}] u_bcast_station_${station}_clock_delay
+    prc::clock::delay_pins [lmap name $names {[$block findInst $name] findITerm CLK}] u_bcast_station_${group}_clock_delay
     estimate_parasitics -placement
   }
-  utl::info FLW 968 [format "clock: station %s control flops %.1f ps from the top's mean, %d buffers" $station \
-    [expr {[prc::clock::station_arrival $names] - $::prc_clock_top_mean}] $round]
+  utl::info FLW 968 [format "clock: station group %s, %d control flops %.1f ps from the top's mean, %d buffers" $group \
+    [llength $names] [expr {[prc::clock::station_arrival $names] - $::prc_clock_top_mean}] $round]
 }
 detailed_placement
 

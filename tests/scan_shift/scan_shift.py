@@ -67,7 +67,7 @@ def cell_models(work):
     """Models of the kit's cells from its Liberty. The clock gate has no
     function there, so its model comes from the testbench folder."""
     library = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lib", "NLDM")
-    files = [os.path.join(library, name.format(vt=vt)) for vt in ("LVT", "RVT") for name in LIBERTY]
+    files = [os.path.join(library, name.format(vt=vt)) for vt in ("LVT", "RVT", "SLVT") for name in LIBERTY]
     missing = [path for path in files if not os.path.isfile(path)]
     if missing:
         raise RunError(f"no Liberty file {missing[0]} (is FLOW_HOME set?)")
