@@ -161,6 +161,9 @@ foreach entry $entries {
     utl::error FLW 946 "slice pin of chain $chain does not drive scan_out\[$chain\]"
   }
   $port disconnect
+  # The slice's net kept the port's name, and the netlist writer then gave
+  # scan_out[$chain] two drivers.
+  $previous rename "slice_scan_out_$chain"
   foreach inst [order_by_gate [lindex $tails $chain] 2 $point] {
     foreach name {SE SI} {
       if {[[$inst findITerm $name] getNet] ne "NULL"} {
