@@ -25,6 +25,9 @@ top ninth (development)      0f1acd4     global route     -32.6        -111     
 top tenth (development)      e74c128     global route     -62.3        -232        +20 (est)  0         .          detailed route stopped for time
 slice clean run              e22f9e6     routed, GDS      +15.9        0           +13.2      0         0          SIGNOFF PASS, 10,920 um2
 top clean run                e22f9e6     detailed route   +0.1 (GRT)   0 (GRT)     +20 (GRT)  0         198-1,292  stopped at pass 20, not converging
+top eleventh (development)   155622c     routed, GDS      +6.8         0           +7.0       0         0          from the clean run's placement; clocks check fails
+clean run, slice             155622c     routed, GDS      +15.9        0           +13.2      0         0          SIGNOFF PASS, same layout as e22f9e6
+clean run, top               155622c     routed, GDS      +6.8         0           +7.0       0         0          FAIL: port skew, one clock slew, scan net names; IR 1.72%
 ===========================  ==========  ===============  ===========  ==========  =========  ========  =========  ===================================
 
 Records
@@ -44,4 +47,5 @@ Records
 - ``slice-constraints-v2.rst``: the slice hardened with constraint set version 2, its failed and passing sign-off runs.
 - ``top-ninth.rst``: the grid, clock tree, scan and routing changes judged on the ninth and tenth top runs.
 - ``idle-power.rst``: idle power on the full uplink workload.
-- ``clean-signoff.rst``: the clean ``make signoff``.
+- ``clean-signoff.rst``: the clean ``make signoff`` invocations.
+- ``top-west-end.rst``: the top's detailed routing at the west end of the spine, and the clock check of the first routed top with that fix.

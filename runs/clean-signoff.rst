@@ -1,15 +1,19 @@
 Clean make signoff
 ==================
 
-``make signoff SIGNOFF_RECORD=--record`` ran in a fresh clone of the repository with an empty build folder, on 15 cores. It did not finish in this session.
+Each invocation below is ``make signoff SIGNOFF_RECORD=--record`` in a fresh clone of the repository with an empty build folder, on the 15-core machine.
 
-The first invocation (e74c128) built the slice from synthesis to GDS with constraint set version 2, wrote its views, and passed the slice's whole sign-off run, the four-state run and the clock gate run::
+==========  ==================  =========================================================================================
+Commit      Duration            Outcome
+==========  ==================  =========================================================================================
+e74c128     stopped at the top  slice PASS; ORFS ``finish`` cannot start the top from an empty folder (top synthesis added)
+479b084     stopped at the top  ORFS under ``make -j4`` found no rule for ``2_1_floorplan.sdc`` (ORFS now runs with ``-j1``)
+e22f9e6     stopped in routing  slice PASS; the top's detailed routing stopped converging and was stopped at pass 20
+155622c     2 h 25 min          in one piece: slice PASS, top FAIL, scan shift and flat timing FAIL; targets and hand-off pass
+==========  ==================  =========================================================================================
 
-    signoff: four-state passed in 1 s
-    signoff: clock-gating passed in 7 s
-    signoff: signoff-slice passed in 546 s
-
-It then stopped at the top, because ORFS's ``finish`` target cannot start from an empty work folder: the top's synthesis with the slice as a black box is a target of its own. The second invocation (479b084, which adds ``top-synth`` to ``make signoff``) stopped again at the top, since under ``make -j4`` ORFS found no rule for ``2_1_floorplan.sdc``, which its floorplan rule makes together with the database. The third invocation (e22f9e6, ORFS run with ``-j1``) reused the slice, whose inputs had not changed (only its GDS merge ran again), and passed the slice's sign-off again (558 s). Its top reached detailed routing.
+Run at e22f9e6
+--------------
 
 ===========================  ==========================================================
 Top stage                    Result
@@ -21,6 +25,38 @@ global route                 no overflow, setup +0.063 ps after repair (88 more 
 detailed route               8,968 violations after the first pass, 198 after the 16th, then 1,292, 552 and 350 in passes 17 to 19; stopped
 ===========================  ==========================================================
 
-The rotator's phase path, which had stayed 24 to 62 ps short in LVT in the development runs, closed once repair could swap its cells to SLVT. Detailed routing stopped converging after the 16th pass (198 violations): the router then widened its rip-up and the count rose to 1,292 before falling again. With too little of the session left for the top's sign-off run after it, the run was stopped during the 20th pass, so the top has no GDS from this run, and the top's sign-off, scan shift, targets, flat timing and hand-off steps of the clean run did not run. The remaining routing violations were not examined. A likely cause to look at first is the hold buffers along the slices' north edges (2,766 in all), where the development runs' global routing had overflowed.
+The rotator's phase path, which had stayed 24 to 62 ps short in LVT in the development runs, closed once repair could swap its cells to SLVT. Every routing violation that remained lay in the west end of the spine, among the input pins and the hold buffers of the beam inputs (``runs/top-west-end.rst``).
 
-The slice rows of ``runs/signoff.csv`` come from this run (``--record``). The top rows are still those of the top's run2.
+Run at 155622c
+--------------
+
+This was the first ``make signoff`` to run in one piece, from 15:28 to 17:53 UTC. It has the west-end fixes: pins three tracks apart and delay cells for hold repair.
+
+=======================  ========  ==================================================================================
+Step                     Result    Figures
+=======================  ========  ==================================================================================
+slice sign-off           PASS      setup +15.9 ps, hold +13.2 ps, 25.97 mW, 10,920 um2 (709 s)
+four-state, clock gates  pass
+top layout               routed    detailed routing clean after 6 passes (31 min on 8 threads), no GRT overflow
+top sign-off             FAIL      setup +6.76 ps, hold +7.02 ps, IR 1.72%, 221.5 mW; DRC, LVS, gatesim, equivalence, mutants pass
+scan shift               FAIL      slice chains pass; the top stopped before simulating
+targets                  pass      idle power 1.89% (2.944 of 155.693 mW), SLVT 0.49% of the top's cells, latency 20
+flat timing              FAIL      every slice port group met in all eight instances but slice 5's scan output (hold -28.4 ps)
+hand-off                 pass      55 files and the manifest; resolved slice SDCs match port by port
+=======================  ========  ==================================================================================
+
+The top's sign-off failed on these items::
+
+    FAIL  structure    fail drivers: 16 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0], scan_out[10], ...
+    OPEN  clocks       fail port_skew/func/SS/core_clk: 0.06016 ns (at most 0.04521), ...; 40 of 366 port registers over
+                       fail slew/func/TT: 91.207 ps (at most 60), u_bcast/g_station[3].u_control/station_rst_n$_DFF_P_/CLK; 1 of 4148 pins over
+    FAIL  slack, electrical, ir:  nothing fails under the pending row ...: remove the row
+
+The slack, electrical and IR rows of ``signoff/pending`` were closed by this run and removed (d0cfb2a). The two clock items are fixed in the clock tree stage (800e382, ``runs/top-west-end.rst``). The driver fault came from the scan stitch: when the scan output port moved to the last spine flop after a slice's chain, the slice's net kept the port's name, and the netlist writer gave ``scan_out[0]`` to ``scan_out[15]`` two drivers. The same fault stopped the scan shift trace, after its first stop on the missing SLVT cell models, and left 32 slice scan output drivers without full parasitics in flat timing. The net is renamed now (45e0e69).
+
+The flat hold miss runs from slice 5's last chain flop into the first spine flop after it, ``u_input/slot_timer[3]``, which sits on the ungated register tree that ran 55 ps late. That tree is brought to the mean by the same clock fix.
+
+Run at d0cfb2a
+--------------
+
+Started at 18:09 UTC with every fix above.
