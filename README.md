@@ -4,7 +4,7 @@ Masvingo-PRC is the downlink beam-and-Doppler precoder of an air-to-ground base-
 
 ![Top level after routing, eighth run](runs/prc_top_routed.png)
 
-Release 1.0 is not made: the design is **not signed off**. A clean `make signoff` was started from an empty build folder (commits e74c128 to e22f9e6, `runs/clean-signoff.rst`). Its slice gives **SIGNOFF PASS** with constraint set version 2. The top of that run met setup and hold after the clock tree and at global route (setup +0.063 ps, no overflow), but its detailed routing stopped converging (198 violations after 16 passes, 350 after 19) and was stopped, so it has no sign-off verdict. The last top sign-off run is run2 (commit 5c22638, an older grid, tree and RTL), which ended in **SIGNOFF FAIL** on clock slew, setup and hold by a few ps, one signal slew and static IR drop. The RTL is frozen at 939f95a, with one change after the freeze, the stations' own reset and enable registers (`runs/rtl-freeze.rst`).
+Release 1.0 is not made: the design is **not signed off** yet. The first `make signoff` that ran in one piece (commit 155622c, 2 h 25 min, `runs/clean-signoff.rst`) gave **SIGNOFF PASS** for the slice with constraint set version 2, and **SIGNOFF FAIL** for the top on two clock items (port skew at 40 port registers, one clock pin at 91 ps of slew) and on a scan net naming fault, with setup, hold, IR drop, DRC and LVS met. The same fault stopped the scan shift run and spoiled flat timing. The fixes are in 800e382 and 45e0e69, and a clean run on d0cfb2a is the one that must confirm them. The RTL is frozen at 939f95a, with one change after the freeze, the stations' own reset and enable registers (`runs/rtl-freeze.rst`).
 
 ## Targets
 
@@ -15,20 +15,20 @@ Figures come from the runs listed in `runs/README.rst`. Slice figures are from t
 | Throughput | at least 115 M subcarriers/s | 138.24 | bench, workload run |
 | Beam input to last antenna sample | at most 29 cycles, same in all 8 | 20 in all eight | bench and gate-level workload |
 | Slice cells (synthesis) | plan 25,000, ceiling 50,000 | 21,686 | slice clean run |
-| Top's own cells (synthesis) | plan 15,000, ceiling 30,000 | 28,628 (1.9 times the plan) | top run2 |
+| Top's own cells (synthesis) | plan 15,000, ceiling 30,000 | 28,660 (1.9 times the plan) | clean run 155622c |
 | Slice setup and hold, SS and FF, both modes | no violation | setup +15.9 ps, hold +13.2 ps | slice clean run, SIGNOFF PASS |
-| Top setup and hold | no violation | +0.063 ps setup at global route, hold met with a 20 ps margin (clean run, estimate before extraction); run2 signed off: -4.3 ps setup, -1.7 ps hold | `runs/clean-signoff.rst`, top run2 |
-| Flat setup and hold across both levels | no violation | run2 with the slice's run5: -4.3 ps at SS and -1.7 ps at FF on the top's own paths, every slice port group passing in all eight instances; not yet run with version 2 | `runs/flat-timing-first.rst` |
-| Clock slew at the top | at most 60 ps at TT | run2: 132.6 ps on 18 leaves; the new tree is not yet measured after routing | top run2 |
-| Top clock balance | top sinks at the slice register arrival | every slice within 10.1 ps of the top's mean after the tree (clean run, SS) | `runs/clean-signoff.rst` |
-| Top static IR drop | 2.5% (3% per rail in all) | run2: 3.73% VDD, 3.50% VSS; the new grid reads three times lower in OpenROAD's development estimate, not yet measured by sign-off | `runs/top-ninth.rst` |
-| DRC and LVS | clean | slice clean run pass; top run2 pass | |
+| Top setup and hold | no violation | setup +6.76 ps, hold +7.02 ps, both modes, SS and FF | clean run 155622c |
+| Flat setup and hold across both levels | no violation | every slice port group met in all eight instances except slice 5's scan output (hold -28.4 ps at SS); the netlist's scan net fault left 32 drivers without full parasitics | clean run 155622c, `runs/clean-signoff.rst` |
+| Clock slew at the top | at most 60 ps at TT | 91.2 ps on one station flop's clock pin, every other pin under 60 ps | clean run 155622c |
+| Top clock balance | port registers within 5% of the period of the mean | 40 of 366 port registers up to 60.2 ps from the mean (limit 45.2 ps) | clean run 155622c |
+| Top static IR drop | 2.5% (3% per rail in all) | 1.72% (with the slice's 0.33%, 2.05% in all) | clean run 155622c |
+| DRC and LVS | clean | slice and top pass | clean run 155622c |
 | Slice static IR drop | 0.5% | 0.33% | slice clean run |
-| SLVT share | at most 28% of cells | slice 0%; top 0% in run2, and 269 repair swaps in the clean run's top before routing | `make targets` |
+| SLVT share | at most 28% of cells | slice 0%, top 0.49%, whole block 0.07% | clean run 155622c, `make targets` |
 | Slice utilization | 54% | 54.0% at floorplan | slice clean run |
 | Channels between slices | at most 12 um | 4.0 um | floorplan check |
-| Idle standard-cell power | at most 15% of full load | 1.88% (2.917 of 155.245 mW, whole uplink slot with 64 measurements; development figure on the run2 netlists) | `runs/idle-power.rst` |
-| Scan chains | every chain shifts, no chain over 10% above the mean | 18 core chains of 1,016 flops and one of 454 (3% over the mean) | clean run's stitch; the shift run is not yet made on it (run2's chains passed) |
+| Idle standard-cell power | at most 15% of full load | 1.89% (2.944 of 155.693 mW, a whole uplink slot with 64 measurements) | clean run 155622c, `runs/idle-power.rst` |
+| Scan chains | every chain shifts, no chain over 10% above the mean | 18 core chains of 1,016 flops and one of 454 (3% over the mean); the slice's chains shift, the top's shift run stopped on the scan net fault | clean run 155622c |
 | Slice clock gates | stop and start as specified | all eight slices pass | `make clock-gating` |
 | Coverage, lines and branches | 90% | 99.8% and 98.5% | top run2 |
 | Mutants | every control mutant killed or listed | 4 survivors of 50, each acting only on the slice clocks, listed | `runs/mutants-yosys.rst` |
@@ -43,7 +43,7 @@ OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with read_slang, OpenROAD, Verilator,
 
 It runs the model's unit tests, checks the generated cases and sine table, runs the four-state reset check and the slice clock gate check in Icarus (each also on a bad input that must fail), runs `signoff` on the bench with coverage and mutants, takes the slice through placement with its checks, writes early slice views, synthesizes the top, and runs `signoff --early` on both levels.
 
-`make signoff` rebuilds both levels to GDS from an empty build folder and runs `signoff` on each level, the four-state and clock gate runs, the scan shift simulation (`make scan-shift`), the target scripts (`make targets`), flat timing across both levels (`make flat-timing`) and the hand-off views (`make handoff`), each step's log in `build/signoff_steps`. It takes about three hours on 15 cores and runs outside CI. `make top-eco` is the ECO stage on the routed top (threshold swaps only, no wire moved), read by sign-off with `-D variant=eco`.
+`make signoff` rebuilds both levels to GDS from an empty build folder and runs `signoff` on each level, the four-state and clock gate runs, the scan shift simulation (`make scan-shift`), the target scripts (`make targets`), flat timing across both levels (`make flat-timing`) and the hand-off views (`make handoff`), each step's log in `build/signoff_steps`. It took 2 h 25 min on 15 cores (commit 155622c) and runs outside CI. `make top-eco` is the ECO stage on the routed top (threshold swaps only, no wire moved), read by sign-off with `-D variant=eco`.
 
 ## Hand-off views
 
@@ -76,11 +76,10 @@ It runs the model's unit tests, checks the generated cases and sine table, runs 
 
 ## Open
 
-- The top has no sign-off run on its current design. The clean run's top was stopped in detailed routing, which had stopped converging at about 200 violations (`runs/clean-signoff.rst`), so the top's clock slew, setup, hold, signal slew and IR drop from run2 stay open in `signoff/pending`, each with the fix now in the flow. The scan shift, targets, flat timing and hand-off steps of the clean run did not run.
-- The ECO stage (`make top-eco`) now repairs setup by threshold swaps alone on the routed top. It has not been run on a routed database.
-- Flat timing with constraint set version 2, and the per-instance after table, are not made. The before table is in `runs/flat/`.
-- The hand-off views script (`make handoff`) was run only on development databases (the run2 top), and the idle power figure (1.88%) comes from the run2 netlists.
-- `signoff run --release` was not run on either level; the top has open rows, so it cannot pass.
+- The top's sign-off on the current design. The clean run at 155622c failed on port skew and one clock pin's slew, both fixed in the clock tree stage (800e382) but not yet measured on a routed top, and on the scan nets' names (fixed in 45e0e69). Scan shift and flat timing have rows in `signoff/pending` with that run's figures.
+- Flat timing with constraint set version 2 ran (clean run 155622c), but its after table is not committed, since the netlist fault spoiled the scan output groups.
+- The ECO stage (`make top-eco`) repairs setup by threshold swaps alone on the routed top. It has not been run on a routed database, and no run has needed it.
+- `signoff run --release` was not run on either level.
 - The top's own logic is 1.9 times its 15,000-cell plan, within the 30,000 ceiling.
 - Four mutants survive, each acting only on the slice clocks (`runs/mutants-yosys.rst`). The slice clock gate run checks that behaviour outside the sign-off bench.
 - The scan shift simulation is zero delay, and the idle power replay has no glitches.
