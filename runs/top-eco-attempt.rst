@@ -22,3 +22,15 @@ Attempt     Change                                                Outcome
 The flop whose SE pin lost its access is unchanged in the ECO, and so are its neighbours, so the wires kept from the first routing must cover its access points. In attempt 5 the router then needed its full passes over the die, at about six minutes each: 1,575, 300, 2,076, 593, and then 289 in three passes in a row. It was stopped there, since it no longer converged. No ECO database was written, and sign-off still judges run2.
 
 Next: take the wires off every net within a wider box around each new or moved cell before routing, or keep the guides and route every net again, which the tool notes report as about 20 minutes on a block of this size.
+
+Threshold-swap stage on the clean run at 155622c
+------------------------------------------------
+
+The stage was rewritten to swap LVT cells on failing setup paths to SLVT only, which changes no outline or pin and so needs no routing. Its first run on a routed top read sign-off's SPEF of the clean run at 155622c, found no path under its 5 ps margin, and changed nothing. The stock final report and the GDS merge then ran on the ``eco`` variant::
+
+    [INFO FLW-0974] eco: slow corner parasitics from .../build/signoff/prc_top/parasitics/SS.spef
+    worst slack max 6.76
+    worst slack min 11.17
+    [INFO FLW-0977] eco: 0 cells swapped, no cell added or moved
+
+Sign-off was not run on that variant, since it equals the base layout. A swap that does happen on a later layout is still unproven at sign-off.
