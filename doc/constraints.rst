@@ -101,7 +101,7 @@ Version 1 is kept as ``constraints/prc_slice_v1.sdc`` for the hand-off. The flow
 Slice port budgets, version 2
 -----------------------------
 
-The first flat run (the top's second sign-off run with the slice's run5) measured, for every port group and every instance, the part of the path that lies in the top. For an input this is the arrival at the slice's first cell behind the pin, and for an output the time that the top needs after the slice's driver before the next edge. Both count from the mean register arrival inside that instance, as the budgets do. The per-instance table is in ``runs/flat/before_flat_summary.txt``, and the worst instance decides each budget below. An output's figure includes the 27 ps setup uncertainty, which the budget leaves out.
+The first flat run (the top's second sign-off run with the slice's run5) measured, for every port group and every instance, the part of the path that lies in the top. For an input this is the arrival at the slice's first cell behind the pin, and for an output the time that the top needs after the slice's driver before the next edge. Both count from the mean register arrival inside that instance, as the budgets do. The per-instance table is in ``runs/flat/before_flat_summary.txt``, and the worst instance decides each budget below. The same table after the revision, from the clean run at d0cfb2a, is in ``runs/flat/after_flat_summary.txt``; every group keeps positive setup and hold slack in all eight instances there. An output's figure includes the 27 ps setup uncertainty, which the budget leaves out.
 
 Every input maximum of version 1 was too small. The top as built reaches a station register about 34 ps after the slice's mean register, drives each station bit to two slices across the 56 um spine through buffers, and spreads the 192-bit bus along the whole north edge. ``cfg_shift`` comes from the register block at the west end of the spine, not from a station. The slice still met timing in every instance, because its paths behind these pins are short, but its budget did not describe the top.
 

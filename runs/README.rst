@@ -28,6 +28,8 @@ top clean run                e22f9e6     detailed route   +0.1 (GRT)   0 (GRT)  
 top eleventh (development)   155622c     routed, GDS      +6.8         0           +7.0       0         0          from the clean run's placement; clocks check fails
 clean run, slice             155622c     routed, GDS      +15.9        0           +13.2      0         0          SIGNOFF PASS, same layout as e22f9e6
 clean run, top               155622c     routed, GDS      +6.8         0           +7.0       0         0          FAIL: port skew, one clock slew, scan net names; IR 1.72%
+clean run, slice             d0cfb2a     routed, GDS      +15.9        0           +13.2      0         0          SIGNOFF PASS, 10,920 um2
+clean run, top               d0cfb2a     routed, GDS      +5.4         0           +11.6      0         0          SIGNOFF PASS, IR 1.72%, 121,088 um2
 ===========================  ==========  ===============  ===========  ==========  =========  ========  =========  ===================================
 
 Records
@@ -48,4 +50,5 @@ Records
 - ``top-ninth.rst``: the grid, clock tree, scan and routing changes judged on the ninth and tenth top runs.
 - ``idle-power.rst``: idle power on the full uplink workload.
 - ``clean-signoff.rst``: the clean ``make signoff`` invocations.
+- ``flat-timing-after.rst``: flat timing with constraint set version 2, per-instance slack after the revision beside the before table.
 - ``top-west-end.rst``: the top's detailed routing at the west end of the spine, and the clock check of the first routed top with that fix.

@@ -10,6 +10,7 @@ e74c128     stopped at the top  slice PASS; ORFS ``finish`` cannot start the top
 479b084     stopped at the top  ORFS under ``make -j4`` found no rule for ``2_1_floorplan.sdc`` (ORFS now runs with ``-j1``)
 e22f9e6     stopped in routing  slice PASS; the top's detailed routing stopped converging and was stopped at pass 20
 155622c     2 h 25 min          in one piece: slice PASS, top FAIL, scan shift and flat timing FAIL; targets and hand-off pass
+d0cfb2a     2 h 34 min        in one piece: slice PASS, top PASS, and every script passes
 ==========  ==================  =========================================================================================
 
 Run at e22f9e6
@@ -59,4 +60,33 @@ The flat hold miss runs from slice 5's last chain flop into the first spine flop
 Run at d0cfb2a
 --------------
 
-Started at 18:09 UTC with every fix above.
+Started at 18:09 UTC with every fix above, it ran in one piece and ended at 20:43 UTC::
+
+    signoff: four-state passed in 2 s
+    signoff: clock-gating passed in 7 s
+    signoff: signoff-slice passed in 668 s
+    signoff: scan-shift passed in 1052 s
+    signoff: signoff-top passed in 2013 s
+    signoff: flat-timing passed in 428 s
+    signoff: targets passed in 1451 s
+    signoff: handoff passed in 94 s
+    signoff: every step passed
+
+The slice's run gave SIGNOFF PASS with the same figures as before (setup +15.9 ps, hold +13.2 ps, 25.97 mW). The top's gave SIGNOFF PASS with 28 checks passed::
+
+    SIGNOFF PASS prc_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+==============================  ==============  ==============  ============
+Top figure                      155622c         d0cfb2a         limit
+==============================  ==============  ==============  ============
+setup slack (SS)                +6.76 ps        +5.43 ps        0
+hold slack (FF)                 +7.02 ps        +11.62 ps       0
+port skew                       60.2 ps         41.5 ps         45.2 ps
+clock slew (TT)                 91.2 ps         42.1 ps         60 ps
+clock skew                      107.1 ps        73.8 ps
+static IR drop                  1.72%           1.72%           2.5%
+hold cells after the tree       2,218           1,092
+detailed routing passes         6               4
+==============================  ==============  ==============  ============
+
+The clock tree stage took two delay buffers off the ungated register tree, and that group ended within 2 ps of the mean (the port registers' spread was measured on the flow's SPEF before sign-off with the same result, 0 of 367 over). Flat timing passed in both modes at SS and FF with every driver annotated (``runs/flat-timing-after.rst``). The figures in ``runs/signoff.csv`` come from this run (``--record``).

@@ -87,7 +87,12 @@ No bad input was given for the annotation share. Its minimum of 95% is checked o
 Not measured
 ------------
 
-- Figures from the clean run's databases. Everything above is from the top's run2 and the slice's run5.
 - Corners other than TT, and any vectorless or glitch power. The replay runs at zero delay, so glitches are not counted.
 - Uplink slots with fewer tracks or with track clears. The rate of one measurement per track per slot is derived from the tracker, not taken from a document of the estimator.
 - The RTL bench ran all twelve runs and passed (the idle run takes 8.9 s, 14 s for all twelve). The bench's coverage and mutant runs, and sign-off's gate simulation, which replays every case, were not run with the longer idle case.
+
+Clean run
+---------
+
+In the clean ``make signoff`` at d0cfb2a, ``make targets`` replayed the same workload on both levels' sign-off netlists with their TT SPEF: idle 2.916 mW against 155.672 mW at full load, 1.87% (limit 15%, 99.99% of the activity annotated). Sign-off's gate simulation in that run replayed every bench case, the long idle case included.
+

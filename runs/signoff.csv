@@ -15,16 +15,16 @@ prc_slice,timed_endpoints,8178
 prc_slice,wire_length_um,126774
 prc_top,bench_latency_cycles,20
 prc_top,bench_subcarriers_per_us,138.24
-prc_top,cell_area_um2,4728.41
+prc_top,cell_area_um2,4723.19
 prc_top,core_area_um2,120314
 prc_top,die_area_um2,121088
 prc_top,excepted_endpoints,1732
 prc_top,exceptions,10
-prc_top,hold_slack_ns,-0.001694
+prc_top,hold_slack_ns,0.011617
 prc_top,max_delays_ns,0.9
 prc_top,period_ns,0.9042
-prc_top,power_mw,221.119
-prc_top,setup_slack_ns,-0.0043
-prc_top,synth_cells,28628
-prc_top,timed_endpoints,23070
-prc_top,wire_length_um,343568
+prc_top,power_mw,221.479
+prc_top,setup_slack_ns,0.005427
+prc_top,synth_cells,28660
+prc_top,timed_endpoints,23104
+prc_top,wire_length_um,326072

@@ -2,35 +2,35 @@
 
 Masvingo-PRC is the downlink beam-and-Doppler precoder of an air-to-ground base-station radio unit, built in ASAP7 at 1,105.92 MHz. It takes one subcarrier of eight beam symbols every eight cycles, rotates each beam by its Doppler phase, and spreads the beams over a 32-port array with steering weights from a 64-aircraft Kalman tracker. The top (`prc_top`) holds the input stage, tracker with its 64x256 SRAM, weight generator, rotator and APB registers in a spine between two rows of four hardened antenna slices (`prc_slice`, two 256x128 weight banks and four MAC lanes each).
 
-![Top level after routing, eighth run](runs/prc_top_routed.png)
+![Top level after routing, clean run at d0cfb2a](runs/prc_top_routed.png)
 
-Release 1.0 is not made: the design is **not signed off** yet. The first `make signoff` that ran in one piece (commit 155622c, 2 h 25 min, `runs/clean-signoff.rst`) gave **SIGNOFF PASS** for the slice with constraint set version 2, and **SIGNOFF FAIL** for the top on two clock items (port skew at 40 port registers, one clock pin at 91 ps of slew) and on a scan net naming fault, with setup, hold, IR drop, DRC and LVS met. The same fault stopped the scan shift run and spoiled flat timing. The fixes are in 800e382 and 45e0e69, and a clean run on d0cfb2a is the one that must confirm them. The RTL is frozen at 939f95a, with one change after the freeze, the stations' own reset and enable registers (`runs/rtl-freeze.rst`).
+Both levels are signed off: one clean `make signoff` from an empty build folder (commit d0cfb2a, 2 h 34 min on 15 cores, `runs/clean-signoff.rst`) gave **SIGNOFF PASS** for the slice with constraint set version 2 and **SIGNOFF PASS** for the top, and the four-state, clock gate, scan shift, flat timing, target and hand-off scripts passed in the same run. Figures below come from that run unless a row says otherwise. Release 1.0 is not named, since `signoff run --release` was not run. The RTL is frozen at 939f95a, with one change after the freeze, the stations' own reset and enable registers (`runs/rtl-freeze.rst`).
 
 ## Targets
 
-Figures come from the runs listed in `runs/README.rst`. Slice figures are from the clean run; top figures name their run. The open items are listed in `signoff/pending`.
+Figures come from the runs listed in `runs/README.rst`; "clean run" is the `make signoff` at d0cfb2a. The open items are listed in `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | at least 115 M subcarriers/s | 138.24 | bench, workload run |
 | Beam input to last antenna sample | at most 29 cycles, same in all 8 | 20 in all eight | bench and gate-level workload |
-| Slice cells (synthesis) | plan 25,000, ceiling 50,000 | 21,686 | slice clean run |
-| Top's own cells (synthesis) | plan 15,000, ceiling 30,000 | 28,660 (1.9 times the plan) | clean run 155622c |
-| Slice setup and hold, SS and FF, both modes | no violation | setup +15.9 ps, hold +13.2 ps | slice clean run, SIGNOFF PASS |
-| Top setup and hold | no violation | setup +6.76 ps, hold +7.02 ps, both modes, SS and FF | clean run 155622c |
-| Flat setup and hold across both levels | no violation | every slice port group met in all eight instances except slice 5's scan output (hold -28.4 ps at SS); the netlist's scan net fault left 32 drivers without full parasitics | clean run 155622c, `runs/clean-signoff.rst` |
-| Clock slew at the top | at most 60 ps at TT | 91.2 ps on one station flop's clock pin, every other pin under 60 ps | clean run 155622c |
-| Top clock balance | port registers within 5% of the period of the mean | 40 of 366 port registers up to 60.2 ps from the mean (limit 45.2 ps) | clean run 155622c |
-| Top static IR drop | 2.5% (3% per rail in all) | 1.72% (with the slice's 0.33%, 2.05% in all) | clean run 155622c |
-| DRC and LVS | clean | slice and top pass | clean run 155622c |
-| Slice static IR drop | 0.5% | 0.33% | slice clean run |
-| SLVT share | at most 28% of cells | slice 0%, top 0.49%, whole block 0.07% | clean run 155622c, `make targets` |
-| Slice utilization | 54% | 54.0% at floorplan | slice clean run |
+| Slice cells (synthesis) | plan 25,000, ceiling 50,000 | 21,686 | clean run |
+| Top's own cells (synthesis) | plan 15,000, ceiling 30,000 | 28,660 (1.9 times the plan) | clean run |
+| Slice setup and hold, SS and FF, both modes | no violation | setup +15.9 ps, hold +13.2 ps | clean run, SIGNOFF PASS |
+| Top setup and hold | no violation | setup +5.43 ps (SS), hold +11.62 ps (FF), both modes | clean run, SIGNOFF PASS |
+| Flat setup and hold across both levels | no violation, every slice port group in all eight instances | setup +5.4 ps (SS), hold +7.3 ps (FF), both modes; per instance in `runs/flat/after_flat_summary.txt` | clean run, `runs/flat-timing-after.rst` |
+| Clock slew at the top | at most 60 ps at TT | 42.1 ps | clean run |
+| Top clock balance | port registers within 5% of the period of the mean | 41.5 ps (limit 45.2 ps); every slice within 11 ps of the top's mean after the tree | clean run |
+| Top static IR drop | 2.5% (3% per rail in all) | 1.72% (with the slice's 0.33%, 2.05% in all) | clean run |
+| DRC and LVS | clean | slice and top pass | clean run |
+| Slice static IR drop | 0.5% | 0.33% | clean run |
+| SLVT share | at most 28% of cells | slice 0%, top 0.49%, whole block 0.07% | clean run, `make targets` |
+| Slice utilization | 54% | 54.0% at floorplan | clean run |
 | Channels between slices | at most 12 um | 4.0 um | floorplan check |
-| Idle standard-cell power | at most 15% of full load | 1.89% (2.944 of 155.693 mW, a whole uplink slot with 64 measurements) | clean run 155622c, `runs/idle-power.rst` |
-| Scan chains | every chain shifts, no chain over 10% above the mean | 18 core chains of 1,016 flops and one of 454 (3% over the mean); the slice's chains shift, the top's shift run stopped on the scan net fault | clean run 155622c |
+| Idle standard-cell power | at most 15% of full load | 1.87% (2.916 of 155.672 mW, a whole uplink slot with 64 measurements) | clean run, `runs/idle-power.rst` |
+| Scan chains | every chain shifts, no chain over 10% above the mean | all 19 chains shift, and every slice's root gate passes shift pulses while asleep; longest 1,016 flops, 3.0% over the mean | clean run, `make scan-shift` |
 | Slice clock gates | stop and start as specified | all eight slices pass | `make clock-gating` |
-| Coverage, lines and branches | 90% | 99.8% and 98.5% | top run2 |
+| Coverage, lines and branches | 90% | 99.8% and 98.5% | clean run |
 | Mutants | every control mutant killed or listed | 4 survivors of 50, each acting only on the slice clocks, listed | `runs/mutants-yosys.rst` |
 
 ## Required tools
@@ -43,7 +43,7 @@ OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with read_slang, OpenROAD, Verilator,
 
 It runs the model's unit tests, checks the generated cases and sine table, runs the four-state reset check and the slice clock gate check in Icarus (each also on a bad input that must fail), runs `signoff` on the bench with coverage and mutants, takes the slice through placement with its checks, writes early slice views, synthesizes the top, and runs `signoff --early` on both levels.
 
-`make signoff` rebuilds both levels to GDS from an empty build folder and runs `signoff` on each level, the four-state and clock gate runs, the scan shift simulation (`make scan-shift`), the target scripts (`make targets`), flat timing across both levels (`make flat-timing`) and the hand-off views (`make handoff`), each step's log in `build/signoff_steps`. It took 2 h 25 min on 15 cores (commit 155622c) and runs outside CI. `make top-eco` is the ECO stage on the routed top (threshold swaps only, no wire moved), read by sign-off with `-D variant=eco`.
+`make signoff` rebuilds both levels to GDS from an empty build folder and runs `signoff` on each level, the four-state and clock gate runs, the scan shift simulation (`make scan-shift`), the target scripts (`make targets`), flat timing across both levels (`make flat-timing`) and the hand-off views (`make handoff`), each step's log in `build/signoff_steps`. It took 2 h 34 min on 15 cores (commit d0cfb2a) and runs outside CI. `make top-eco` is the ECO stage on the routed top (threshold swaps only, no wire moved), read by sign-off with `-D variant=eco`.
 
 ## Hand-off views
 
@@ -76,10 +76,9 @@ It runs the model's unit tests, checks the generated cases and sine table, runs 
 
 ## Open
 
-- The top's sign-off on the current design. The clean run at 155622c failed on port skew and one clock pin's slew, both fixed in the clock tree stage (800e382) but not yet measured on a routed top, and on the scan nets' names (fixed in 45e0e69). Scan shift and flat timing have rows in `signoff/pending` with that run's figures.
-- Flat timing with constraint set version 2 ran (clean run 155622c), but its after table is not committed, since the netlist fault spoiled the scan output groups.
-- The ECO stage (`make top-eco`) repairs setup by threshold swaps alone on the routed top. It has not been run on a routed database, and no run has needed it.
-- `signoff run --release` was not run on either level.
+- `signoff run --release` was not run on either level, so release 1.0 is not named.
+- The ECO stage (`make top-eco`, threshold swaps only) ran once on a routed top (155622c) and found nothing to swap; no swap has been signed off.
 - The top's own logic is 1.9 times its 15,000-cell plan, within the 30,000 ceiling.
+- The least flat hold slack is 7.3 ps at FF, on the slices' scan outputs into the spine's tail flops (`runs/flat-timing-after.rst`).
 - Four mutants survive, each acting only on the slice clocks (`runs/mutants-yosys.rst`). The slice clock gate run checks that behaviour outside the sign-off bench.
 - The scan shift simulation is zero delay, and the idle power replay has no glitches.
