@@ -202,7 +202,7 @@ Clock tree and gating
 
 The core clock enters at the west end of the spine. Each slice has a root clock gate at its clock pin, so an idle slice stops its whole tree. The top's tree brings every top ``core_clk`` sink, the stations and the tracker SRAM included, to the slice register arrival, which is the arrival at a slice's clock pin plus the mean late arrival at the slice's registers behind that pin (257 ps at SS, written beside the slice views). The first routed tops were balanced to the views' late clock tree path instead, which is the slice's latest register, and flat timing then showed the slices' registers 10 to 37 ps ahead of the top's.
 
-The tree builder gets leaves of at most 10 sinks within 20 um and a 45 ps slew target at SS, because leaves of up to 22 flops over 50 um left 18 clock pins at 133 ps at TT (limit 60 ps) in the second top run. Our clock-tree hook then does three things. It clocks the tracker SRAM from a leaf of the tracker's register tree, because the tree builder would give it a macro tree of its own. It hangs the stations' reset and enable registers on their beam gate's clock and adds buffers in front of them until they reach the top's mean, since they are the only free-running flops east of the centre and the tree builder reached them through a long wire about 100 ps late. And it adds buffers in front of each slice's clock pin, slice by slice, until that slice's registers are within half a buffer of the top's mean, since the tree reaches the eight clock pins up to 29 ps apart. Gate test enables are driven by ``scan_en``.
+The tree builder gets leaves of at most 10 sinks within 20 um and a 45 ps slew target at SS, because leaves of up to 22 flops over 50 um left 18 clock pins at 133 ps at TT (limit 60 ps) in the second top run. Our clock-tree hook then does four things. It takes delay buffers off the chain in front of the tree builder's ungated register tree until that group is within half a buffer of the top's mean, since that chain left the reset synchronizer and 39 other port registers about 55 ps late once routed, over the port skew limit of 5% of the period. It clocks the tracker SRAM from a leaf of the tracker's register tree, because the tree builder would give it a macro tree of its own. It hangs the stations' reset and enable registers on their beam gate's clock and adds buffers in front of them until they reach the top's mean, one chain for each group of flops within 20 um of each other, since they are the only free-running flops east of the centre and the tree builder reached them through a long wire about 100 ps late. And it adds buffers in front of each slice's clock pin, slice by slice, until that slice's registers are within half a buffer of the top's mean, since the tree reaches the eight clock pins up to 29 ps apart. Gate test enables are driven by ``scan_en``.
 
 Power and IR
 ------------
