@@ -50,5 +50,6 @@ Records
 - ``top-ninth.rst``: the grid, clock tree, scan and routing changes judged on the ninth and tenth top runs.
 - ``idle-power.rst``: idle power on the full uplink workload.
 - ``clean-signoff.rst``: the clean ``make signoff`` invocations.
+- ``release-1.0.rst``: release 1.0 and its ``--release`` verdicts.
 - ``flat-timing-after.rst``: flat timing with constraint set version 2, per-instance slack after the revision beside the before table.
 - ``top-west-end.rst``: the top's detailed routing at the west end of the spine, and the clock check of the first routed top with that fix.

@@ -4,7 +4,7 @@ Masvingo-PRC is the downlink beam-and-Doppler precoder of an air-to-ground base-
 
 ![Top level after routing, clean run at d0cfb2a](runs/prc_top_routed.png)
 
-Both levels are signed off: one clean `make signoff` from an empty build folder (commit d0cfb2a, 2 h 34 min on 15 cores, `runs/clean-signoff.rst`) gave **SIGNOFF PASS** for the slice with constraint set version 2 and **SIGNOFF PASS** for the top, and the four-state, clock gate, scan shift, flat timing, target and hand-off scripts passed in the same run. Figures below come from that run unless a row says otherwise. Release 1.0 is not named, since `signoff run --release` was not run. The RTL is frozen at 939f95a, with one change after the freeze, the stations' own reset and enable registers (`runs/rtl-freeze.rst`).
+Both levels are signed off: one clean `make signoff` from an empty build folder (commit d0cfb2a, 2 h 34 min on 15 cores, `runs/clean-signoff.rst`) gave **SIGNOFF PASS** for the slice with constraint set version 2 and **SIGNOFF PASS** for the top, and the four-state, clock gate, scan shift, flat timing, target and hand-off scripts passed in the same run. Figures below come from that run unless a row says otherwise. This is **release 1.0** (`runs/release-1.0.rst`): `signoff run --release` passed on both levels against that run's build. The RTL is frozen at 939f95a, with one change after the freeze, the stations' own reset and enable registers (`runs/rtl-freeze.rst`).
 
 ## Targets
 
@@ -76,7 +76,6 @@ It runs the model's unit tests, checks the generated cases and sine table, runs 
 
 ## Open
 
-- `signoff run --release` was not run on either level, so release 1.0 is not named.
 - The ECO stage (`make top-eco`, threshold swaps only) ran once on a routed top (155622c) and found nothing to swap; no swap has been signed off.
 - The top's own logic is 1.9 times its 15,000-cell plan, within the 30,000 ceiling.
 - The least flat hold slack is 7.3 ps at FF, on the slices' scan outputs into the spine's tail flops (`runs/flat-timing-after.rst`).
