@@ -78,6 +78,7 @@ It runs the model's unit tests, checks the generated cases and sine table, runs 
 
 - The ECO stage (`make top-eco`, threshold swaps only) ran once on a routed top (155622c) and found nothing to swap; no swap has been signed off.
 - The top's own logic is 1.9 times its 15,000-cell plan, within the 30,000 ceiling.
+- The clock tree stage trims the ungated register tree's delay chain by its own estimate before routing, which does not track that group well (placement -25 ps, global route +100 ps, routed +55 ps before the trim; `runs/top-west-end.rst`). The routed port skew came out at 41.5 ps against 45.2 ps, so a changed design needs it checked on the routed top.
 - The least flat hold slack is 7.3 ps at FF, on the slices' scan outputs into the spine's tail flops (`runs/flat-timing-after.rst`).
 - Four mutants survive, each acting only on the slice clocks (`runs/mutants-yosys.rst`). The slice clock gate run checks that behaviour outside the sign-off bench.
 - The scan shift simulation is zero delay, and the idle power replay has no glitches.
