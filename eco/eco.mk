@@ -69,9 +69,10 @@ ECO_SETUP_MARGIN     ?= 20
 ECO_HOLD_MARGIN      ?= 15
 ECO_HOLD_CELL        ?= HB1xp67_ASAP7_75t_L
 ECO_BOX              ?= 3
-ECO_STRIP            ?= box
+ECO_STRIP            ?= signal
 ECO_MAX_DISPLACEMENT ?= 80 20
 ECO_PARASITICS       ?= placement
+ECO_BIN_CAP          ?= 0.65
 
 eco-layout: eco-patch
 	$(MAKE) eco-place
@@ -82,7 +83,7 @@ eco-place:
 	mkdir -p $(ECO_RESULTS)
 	ECO_DIR=$(CURDIR)/eco ECO_PATCH=$(ECO_WORK)/patch.tcl ECO_RESULTS=$(ECO_RESULTS) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_BOX=$(ECO_BOX) \
-	  ECO_MAX_DISPLACEMENT="$(ECO_MAX_DISPLACEMENT)" ECO_PARASITICS=$(ECO_PARASITICS) \
+	  ECO_MAX_DISPLACEMENT="$(ECO_MAX_DISPLACEMENT)" ECO_PARASITICS=$(ECO_PARASITICS) ECO_BIN_CAP=$(ECO_BIN_CAP) \
 	  $(PRC_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=7_eco
 
 # routing, from the place stage's database

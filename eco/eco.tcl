@@ -45,6 +45,7 @@ utl::info FLW 1010 [format "eco: %d cells and %d nets added, %d endpoints rewire
 
 # placement of the new cells
 prc::eco::seed_places
+prc::eco::spread $::env(ECO_BIN_CAP)
 prc::eco::legalize
 
 # scan and clock

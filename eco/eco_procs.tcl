@@ -197,6 +197,84 @@ proc prc::eco::seed_places {} {
   }
 }
 
+# The seeds pile a cone's cells onto its endpoints: the APB read cells went
+# into the registers' 15 x 7 um at 87% with 36 pins a square micron, which
+# the router could not clear. Each new cell therefore goes to the nearest
+# bin of 4 um by 14 rows whose cells, start cells and macros included, stay
+# under the cap.
+proc prc::eco::spread {cap} {
+  variable cells
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set bin_w [expr {4 * [$block getDbUnitsPerMicron]}]
+  set bin_h [expr {14 * $row_height}]
+  set x0 [$core xMin]
+  set y0 [$core yMin]
+  set columns [expr {([$core xMax] - $x0) / $bin_w + 1}]
+  set rows [expr {([$core yMax] - $y0) / $bin_h + 1}]
+  set used [dict create]
+  foreach inst [$block getInsts] {
+    if {[is_new [$inst getName]] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set bx0 [expr {max(0, ([$box xMin] - $x0) / $bin_w)}]
+    set bx1 [expr {min($columns - 1, ([$box xMax] - 1 - $x0) / $bin_w)}]
+    set by0 [expr {max(0, ([$box yMin] - $y0) / $bin_h)}]
+    set by1 [expr {min($rows - 1, ([$box yMax] - 1 - $y0) / $bin_h)}]
+    for {set bx $bx0} {$bx <= $bx1} {incr bx} {
+      set left [expr {max([$box xMin], $x0 + $bx * $bin_w)}]
+      set right [expr {min([$box xMax], $x0 + ($bx + 1) * $bin_w)}]
+      for {set by $by0} {$by <= $by1} {incr by} {
+        set bottom [expr {max([$box yMin], $y0 + $by * $bin_h)}]
+        set top [expr {min([$box yMax], $y0 + ($by + 1) * $bin_h)}]
+        dict incr used "$bx,$by" [expr {($right - $left) * ($top - $bottom)}]
+      }
+    }
+  }
+  set room [expr {$cap * $bin_w * $bin_h}]
+  set moved 0
+  set farthest 0.0
+  foreach name [dict keys $cells] {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set area [expr {[$box getDX] * [$box getDY]}]
+    lassign [$inst getLocation] x y
+    set home_x [expr {min($columns - 1, max(0, ($x - $x0) / $bin_w))}]
+    set home_y [expr {min($rows - 1, max(0, ($y - $y0) / $bin_h))}]
+    set best {}
+    for {set ring 0} {$ring < 40 && ![llength $best]} {incr ring} {
+      set best_distance 1e18
+      for {set bx [expr {$home_x - $ring}]} {$bx <= $home_x + $ring} {incr bx} {
+        for {set by [expr {$home_y - $ring}]} {$by <= $home_y + $ring} {incr by} {
+          if {max(abs($bx - $home_x), abs($by - $home_y)) != $ring} continue
+          if {$bx < 0 || $by < 0 || $bx >= $columns || $by >= $rows} continue
+          set taken [expr {[dict exists $used "$bx,$by"] ? [dict get $used "$bx,$by"] : 0}]
+          if {$taken + $area > $room} continue
+          set distance [expr {hypot(($bx - $home_x) * $bin_w, ($by - $home_y) * $bin_h)}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $bx $by]
+          }
+        }
+      }
+    }
+    if {![llength $best]} {
+      utl::error FLW 1037 "eco: no bin under [expr {int($cap * 100)}]% within 40 bins of $name"
+    }
+    lassign $best bx by
+    dict incr used "$bx,$by" $area
+    if {$bx != $home_x || $by != $home_y} {
+      set new_x [expr {$x + ($bx - $home_x) * $bin_w}]
+      set new_y [expr {$y + ($by - $home_y) * $bin_h}]
+      $inst setLocation [expr {int($new_x)}] [expr {int($new_y)}]
+      incr moved
+      set farthest [expr {max($farthest, hypot($new_x - $x, $new_y - $y))}]
+    }
+  }
+  utl::info FLW 1038 [format "eco: %d new cells moved to bins under %d%%, at most %.1f um" \
+    $moved [expr {int($cap * 100)}] [expr {$farthest / [$block getDbUnitsPerMicron]}]]
+}
+
 # Every start cell is locked while the new ones are legalized, so only new
 # cells move.
 proc prc::eco::legalize {} {

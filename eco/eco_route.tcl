@@ -15,12 +15,12 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Every net with a pin on a new cell or that lost a pin loses its wires.
-# With ECO_STRIP = box, so does every signal net with a wire within ECO_BOX
-# um of a new cell; with signal, every signal net, routed again on its kept
-# guides. Other clock nets keep their wires, since port skew and the hold
-# margins rest on the tree's arrivals. Every signal net took the router 40
-# minutes a pass on this top, so the box is the default.
+# Every signal net loses its wires and is routed again on the guides of an
+# incremental global route (ECO_STRIP = signal). Clock nets keep their wires, except those that gained
+# a pin, since port skew and the hold margins rest on the tree's arrivals.
+# With ECO_STRIP = box only the nets with a wire within ECO_BOX um of a new
+# cell lose theirs, but the stripped nets then route between kept wires, and
+# the router's passes converged more slowly than with every net stripped.
 set stripped [prc::eco::strip_near_new [expr {int($::env(ECO_BOX) * $dbu)}] $::env(ECO_STRIP)]
 utl::info FLW 1030 "eco: wires taken off $stripped nets"
 
