@@ -91,6 +91,49 @@ The following passes came down slowly, about 16 minutes each on 10 threads::
 
 Run 3 was still in its fourth pass when the session ended, so it has no routed database. At that rate it would not have converged within the next hour. The two routes differ in cost, not only in nets: with the box, the 9,928 stripped nets and the patch's own route around kept wires, and the router's passes still cover the whole die.
 
+Run 4: every signal net, on a machine of its own
+------------------------------------------------
+
+Run 2's route was repeated from the same placed database with the machine otherwise idle (8 threads). It took the wires off the same 35,894 nets and gave the same first pass, now in 26 minutes, and then came down in eight passes over 2 h 10 min::
+
+    [INFO DRT-0199]   Number of violations = 14180.
+    [INFO DRT-0199]   Number of violations = 2388.
+    [INFO DRT-0199]   Number of violations = 1765.
+    [INFO DRT-0199]   Number of violations = 763.
+    [INFO DRT-0199]   Number of violations = 684.
+    [INFO DRT-0199]   Number of violations = 626.
+    [INFO DRT-0199]   Number of violations = 582.
+    [INFO DRT-0199]   Number of violations = 534.
+
+Release 1.0's own route went 10,892, 1,198, 810, 33 and 0. The report after the fifth pass (626 violations) put every one of them in a window of 14 by 6 um at (48.9, 143.6) to (62.4, 149.1), over the APB registers, mostly end-of-line keep-out and shorts on M2 to M4 between ``u_apb_regs`` nets, ``eco_net_*``, ``apb_clk`` and the rails. The placed database had 481 start cells and 187 new cells there (AO22, AND2 and inverters of the ``GATE_COUNT`` and ``MEAS_GATE`` read, 16 flops, four leaf buffers), filling 87% of the area with 36 pins a square micron, twice the area around it (52%, 18 pins)::
+
+    box 48 143 63 150: util 0.87, old 481 new 187 (new area 23.5 of 105.0 um2), pins 3866 (36.0 /um2)
+    box 30 130 80 165: util 0.52, old 5499 new 483 (new area 79.0 of 1750.0 um2), pins 32207 (18.0 /um2)
+
+The seeds put each new cell at the mean of the pins it joins, so the read cells sat on the ``prdata`` flops, and the legalizer then filled the nearest free sites. Run 4 was stopped after its eighth pass at about 50 violations a pass. A repeat of the box route (run 3) at 7 threads gave the same first pass (15,801) and was stopped for run 4. A variant of the strip that kept the database's guides instead of touching each net inside an incremental global route gave the same first pass as run 4 (14,180), so the incremental global route leaves the guides as they were. It was stopped too.
+
+Fix: the place stage moves each new cell from its seed to the nearest bin of 4 um by 14 rows whose cells, start cells and macros included, stay under a cap, before the first legalization.
+
+Runs 5 and 6: new cells spread
+------------------------------
+
+==========================  ===============  ================
+Figure                      cap 65% (run 5)  cap 55% (run 6)
+==========================  ===============  ================
+new cells moved by spread   881, at most     1,049, at most
+                            16.5 um          22.0 um
+new paths, setup (est)      +27.6 ps         +20.7 ps
+new paths, hold (est)       +15.4 ps         +15.4 ps
+delay cells                 67               106
+nets stripped               35,881           35,941
+==========================  ===============  ================
+
+With a cap of 65% the window of run 4 holds 102 new cells at 74% and 31 pins a square micron (its start cells alone fill 65%)::
+
+    box 48 143 63 150: util 0.74, old 481 new 102 (new area 9.8 of 105.0 um2), pins 3324 (31.0 /um2)
+
+Both were routed side by side (7 and 8 threads). Their first routes read run 2's placed database through a linked results folder, since ``base/..`` of a linked ``base`` is the link target's parent, and were stopped once their first pass equalled run 4's. The experiment folders then got a ``base`` of linked files.
+
 Not run yet on any ECO top: sign-off, scan shift, flat timing, targets and hand-off. The new paths' slack above rests on placement parasitics.
 
 Spare cells
