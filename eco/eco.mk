@@ -72,7 +72,7 @@ ECO_BOX              ?= 3
 ECO_STRIP            ?= signal
 ECO_MAX_DISPLACEMENT ?= 80 20
 ECO_PARASITICS       ?= placement
-ECO_BIN_CAP          ?= 0.65
+ECO_BIN_CAP          ?= 0.55
 
 eco-layout: eco-patch
 	$(MAKE) eco-place
