@@ -65,7 +65,7 @@ eco-patch: eco-synth
 
 # The ECO on the routed database, then the stock final report and GDS of
 # the variant.
-ECO_SETUP_MARGIN     ?= 20
+ECO_SETUP_MARGIN     ?= 30
 ECO_HOLD_MARGIN      ?= 15
 ECO_HOLD_CELL        ?= HB1xp67_ASAP7_75t_L
 ECO_BOX              ?= 3
@@ -73,6 +73,7 @@ ECO_STRIP            ?= signal
 ECO_MAX_DISPLACEMENT ?= 80 20
 ECO_PARASITICS       ?= placement
 ECO_BIN_CAP          ?= 0.55
+ECO_ISOLATE_CELL     ?= BUFx2_ASAP7_75t_L
 
 eco-layout: eco-patch
 	$(MAKE) eco-place
@@ -83,7 +84,7 @@ eco-place:
 	mkdir -p $(ECO_RESULTS)
 	ECO_DIR=$(CURDIR)/eco ECO_PATCH=$(ECO_WORK)/patch.tcl ECO_RESULTS=$(ECO_RESULTS) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_BOX=$(ECO_BOX) \
-	  ECO_MAX_DISPLACEMENT="$(ECO_MAX_DISPLACEMENT)" ECO_PARASITICS=$(ECO_PARASITICS) ECO_BIN_CAP=$(ECO_BIN_CAP) \
+	  ECO_MAX_DISPLACEMENT="$(ECO_MAX_DISPLACEMENT)" ECO_PARASITICS=$(ECO_PARASITICS) ECO_BIN_CAP=$(ECO_BIN_CAP) ECO_ISOLATE_CELL=$(ECO_ISOLATE_CELL) \
 	  $(PRC_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=7_eco
 
 # routing, from the place stage's database
@@ -98,6 +99,7 @@ eco-route:
 # again here and committed.
 ECO_FROZEN = $(PYTHON) eco/frozen_table.py --summary $(ECO_WORK)/patch_summary.txt \
   --record $(ECO_RESULTS)/eco_record.txt --start build/prc_top/results/asap7/prc_top/base/6_final.odb \
+  --start-dump $(ECO_WORK)/old.dump \
   --out signoff/prc_top_eco_frozen.toml
 
 .PHONY: eco-frozen

@@ -40,6 +40,7 @@ global_route -start_incremental
 # netlist patch
 source $::env(ECO_PATCH)
 prc::eco::drop_empty_nets
+prc::eco::isolate $::env(ECO_ISOLATE_CELL)
 utl::info FLW 1010 [format "eco: %d cells and %d nets added, %d endpoints rewired, %d cells removed" \
   [dict size $::prc::eco::cells] [dict size $::prc::eco::nets] [llength $::prc::eco::rewired] [llength $::prc::eco::removed]]
 
@@ -54,6 +55,7 @@ set chain_limit [expr {int(floor(1.10 * $mean))}]
 utl::info FLW 1012 [format "eco: chains of %s flops, mean after the ECO %.1f, at most %d a chain" \
   [join [dict values $start_chains] " "] $mean $chain_limit]
 prc::eco::stitch $chain_limit
+prc::eco::isolate_scan_enables $::env(ECO_ISOLATE_CELL)
 prc::eco::clock_flops 10 [expr {20 * $dbu}]
 prc::eco::legalize
 global_connect
@@ -93,6 +95,9 @@ estimate_parasitics -$::env(ECO_PARASITICS)
 report_worst_slack -max
 report_worst_slack -min
 prc::eco::report_new_paths $::env(REPORTS_DIR)/7_eco_new_paths_place.rpt
+sta::redirect_file_begin $::env(REPORTS_DIR)/7_eco_electrical_place.rpt
+report_check_types -max_slew -max_capacitance -violators
+sta::redirect_file_end
 
 prc::eco::check_start $start_places
 write_db $::env(ECO_RESULTS)/7_1_eco_place.odb

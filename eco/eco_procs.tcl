@@ -9,6 +9,7 @@ namespace eval prc::eco {
   variable rewired {}
   variable touched {}
   variable stripped_names {}
+  variable anchors {}
 }
 
 # Start nets that lost a pin keep wires to it, so they are routed again.
@@ -133,6 +134,78 @@ proc prc::eco::is_new {name} {
   return [expr {[dict exists $cells $name] || [dict exists $leaves $name]}]
 }
 
+# A start net that the patch gave two or more new loads, or any new load
+# when a register or a port drives it, drives them through one new buffer,
+# which starts at the net's driver. The start net then gains one pin beside
+# its driver, and the repair sizes and buffers the new net: the first
+# sign-off of the ECO found the start's paths slowed by new loads on such
+# nets (a tracker flop's output with 25 more, the core reset flop's with one
+# distant load), and by none of the single new loads on gates' nets, where
+# the buffer would only lengthen the new path.
+proc prc::eco::isolate {master_name} {
+  variable cells
+  variable nets
+  variable anchors
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 1050 "eco: no master $master_name"
+  }
+  set input ""
+  set output ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    if {[$mterm getIoType] eq "INPUT"} {
+      set input [$mterm getName]
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      set output [$mterm getName]
+    }
+  }
+  if {$input eq "" || $output eq ""} {
+    utl::error FLW 1053 "eco: $master_name is no buffer"
+  }
+  set count 0
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $nets [$net getName]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $cells [[$iterm getInst] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    if {![llength $loads]} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set driver_master [[$driver getInst] getMaster]
+      if {[string match TIE* [$driver_master getName]]} continue
+      if {[llength $loads] == 1 && [$driver_master findMTerm CLK] eq "NULL"} continue
+      set place [pin_centre $driver]
+    } elseif {[llength [$net getBTerms]]} {
+      set box [[lindex [$net getBTerms] 0] getBBox]
+      set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    } else {
+      utl::error FLW 1051 "eco: start net [$net getName] has new loads and no driver"
+    }
+    incr count
+    set name "eco_iso_$count"
+    set buffer [odb::dbInst_create $block $master $name]
+    set out_net [odb::dbNet_create $block ${name}_net]
+    dict set nets ${name}_net $out_net
+    dict set cells $name isolate
+    dict set anchors $name $place
+    [$buffer findITerm $input] connect $net
+    [$buffer findITerm $output] connect $out_net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $out_net
+      incr moved
+    }
+    touch $net
+  }
+  utl::info FLW 1052 "eco: $count start nets drive their $moved new loads through a $master_name each"
+}
+
 # placement
 # Each new cell starts at the mean of the placed pins it is joined to, and
 # the new cells are pulled together for some rounds, so that a cone sits
@@ -140,15 +213,23 @@ proc prc::eco::is_new {name} {
 # resets) are left out of the mean.
 proc prc::eco::seed_places {} {
   variable cells
+  variable anchors
   set block [ord::get_db_block]
   set insts [lmap name [dict keys $cells] {$block findInst $name}]
   set positions {}
   foreach inst $insts {
     dict set positions [$inst getName] {}
   }
+  dict for {name place} $anchors {
+    dict set positions $name $place
+  }
   for {set round 0} {$round < 40} {incr round} {
     set next {}
     foreach inst $insts {
+      if {[dict exists $anchors [$inst getName]]} {
+        dict set next [$inst getName] [dict get $anchors [$inst getName]]
+        continue
+      }
       set sum_x 0.0
       set sum_y 0.0
       set count 0
@@ -404,7 +485,13 @@ proc prc::eco::stitch {limit} {
     touch $previous
     $si disconnect
     [$inst findITerm SI] connect $previous
-    [$inst findITerm SE] connect $scan_enable
+    # The scan enable comes from the neighbour's own branch of the enable's
+    # tree, not from the port, which the flow buffers.
+    set enable [[$other findITerm SE] getNet]
+    if {$enable eq "NULL"} {
+      set enable $scan_enable
+    }
+    [$inst findITerm SE] connect $enable
     $si connect [prc::scan::output_net $inst]
     dict incr sizes $chain
     lappend candidates [list $inst $chain $clock $x $y]
@@ -412,6 +499,57 @@ proc prc::eco::stitch {limit} {
       [expr {$best_distance / 1000.0}]]
   }
   utl::info FLW 1015 "eco: chain sizes [dict values $sizes]"
+}
+
+# New flops take their scan enable from a chain neighbour's branch, and
+# many of them share a neighbour's branch: one of release 1.0's went from
+# 32 to 64 loads and 360 ps of slew (placement estimate). Each start branch
+# that gains two or more new scan enables drives them through one new
+# buffer at their centre, which the repair then sizes and buffers.
+proc prc::eco::isolate_scan_enables {master_name} {
+  variable cells
+  variable flops
+  variable nets
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 1050 "eco: no master $master_name"
+  }
+  set loads {}
+  foreach name [dict keys $flops] {
+    set iterm [[$block findInst $name] findITerm SE]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $nets [$net getName]]} continue
+    dict lappend loads [$net getName] $iterm
+  }
+  set count 0
+  set moved 0
+  dict for {net_name iterms} $loads {
+    if {[llength $iterms] < 2} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+      lassign [pin_centre $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    incr count
+    set name "eco_scan_enable_$count"
+    set buffer [odb::dbInst_create $block $master $name]
+    set out_net [odb::dbNet_create $block ${name}_net]
+    dict set nets ${name}_net $out_net
+    dict set cells $name isolate
+    [$buffer findITerm A] connect [$block findNet $net_name]
+    [$buffer findITerm Y] connect $out_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $out_net
+      incr moved
+    }
+    $buffer setLocation [expr {int($sum_x / [llength $iterms])}] [expr {int($sum_y / [llength $iterms])}]
+    $buffer setPlacementStatus PLACED
+  }
+  utl::info FLW 1055 "eco: $count scan enable branches drive their $moved new loads through a $master_name each"
 }
 
 # Leaf nets under a clock gate or port: nets that reach flops and are
@@ -750,6 +888,14 @@ proc prc::eco::record {start_places start_chains stripped path} {
       puts $out "repair_cell $name [[[[ord::get_db_block] findInst $name] getMaster] getName]"
     }
   }
+  # added cells whose names are not the ECO's own (eco_*): the new
+  # registers, named as the RTL names them, and the repair's buffers
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_places $name] || [string match eco_* $name]} continue
+    if {[string match FILLER* $name] || [string match *FILL* [[$inst getMaster] getName]] || [string match DECAP* [[$inst getMaster] getName]]} continue
+    puts $out "named_cell $name"
+  }
   close $out
 }
 
@@ -764,7 +910,7 @@ proc prc::eco::report_new_paths {path} {
     lappend names $name/D $name/SI
   }
   set names [concat $names $rewired]
-  set pins [get_pins -quiet $names]
+  set pins [pins_of $names]
   set out [open $path w]
   puts $out "endpoints [llength $names], found [llength $pins]"
   # times are in ps, the kit's Liberty unit
@@ -797,7 +943,22 @@ proc prc::eco::new_endpoints {} {
   foreach name [dict keys $flops] {
     lappend names $name/D $name/SI
   }
-  return [get_pins -quiet [concat $names $rewired]]
+  return [pins_of [concat $names $rewired]]
+}
+
+# Timing pins of database pin names, one name at a time: a list of names
+# with escaped brackets passed to get_pins at once finds only those without
+# brackets. A name that finds no pin stops the stage.
+proc prc::eco::pins_of {names} {
+  set pins {}
+  foreach name $names {
+    set found [get_pins -quiet $name]
+    if {[llength $found] != 1} {
+      utl::error FLW 1054 "eco: pin $name found [llength $found] times"
+    }
+    lappend pins {*}$found
+  }
+  return $pins
 }
 
 # Delay cells in front of each new endpoint under the hold margin, one a

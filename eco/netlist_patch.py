@@ -639,13 +639,6 @@ class Patch:
             result = self.old.netlist.ports[pin]
             if result == "-":
                 raise SystemExit(f"netlist_patch: port {pin} is unconnected in the database")
-            # The flow buffers every input port, and the port keeps that one load.
-            loads = self.old.netlist.loads.get(result, [])
-            if len(loads) == 1 and loads[0][0] != "port":
-                buffer = self.old.netlist.insts[loads[0][0]]
-                outputs = [n for p, n in buffer.pins.items() if buffer.directions[p] == "OUTPUT"]
-                if BUFFER.match(buffer.master) and len(outputs) == 1:
-                    result = outputs[0]
         else:
             inst = new.insts[inst_name]
             kind = self.new.kind[inst_name]
@@ -660,12 +653,34 @@ class Patch:
                 result = self.create(inst, net)
             else:
                 result = self.match(net) or self.create(inst, net)
+        result = self.behind_port_buffer(result)
         self.mapped[net] = result
         return result
 
+    def behind_port_buffer(self, net):
+        """The flow buffers every input port, and the port keeps that one
+        load: a new load of an input port's net, whether reached from the
+        port or matched to its net, goes on the buffer's output."""
+        driver = self.old.netlist.drivers.get(net)
+        if not driver or driver[0] != "port":
+            return net
+        loads = self.old.netlist.loads.get(net, [])
+        if len(loads) == 1 and loads[0][0] != "port":
+            buffer = self.old.netlist.insts[loads[0][0]]
+            outputs = [n for p, n in buffer.pins.items() if buffer.directions[p] == "OUTPUT"]
+            if BUFFER.match(buffer.master) and len(outputs) == 1:
+                return outputs[0]
+        return net
+
     def create(self, inst, out_net):
-        name = self.name("cell")
         kind = self.new.kind[inst.name]
+        # A new register keeps its name from the resynthesized netlist, so
+        # that sign-off's crossings and equivalence find it as the RTL names
+        # it; the other new cells are numbered.
+        if kind == "flop" and inst.name not in self.old.netlist.insts:
+            name = inst.name
+        else:
+            name = self.name("cell")
         self.created_insts.append((name, inst.master, inst.name))
         if kind == "flop":
             self.new_flops.append((name, inst.name))

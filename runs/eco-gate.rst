@@ -134,7 +134,19 @@ With a cap of 65% the window of run 4 holds 102 new cells at 74% and 31 pins a s
 
 Both were routed side by side (7 and 8 threads). Their first routes read run 2's placed database through a linked results folder, since ``base/..`` of a linked ``base`` is the link target's parent, and were stopped once their first pass equalled run 4's. The experiment folders then got a ``base`` of linked files.
 
-Not run yet on any ECO top: sign-off, scan shift, flat timing, targets and hand-off. The new paths' slack above rests on placement parasitics.
+Run 5's route was then stopped after its first pass (12,883, then 1,565 violations after the second), so that run 6 had the machine. Run 6's route (``make eco-route``, 8 threads) went 12,051, 1,362, 963, 48 and 0 violations in five passes, 88 minutes of detailed routing. Its record: 1,253 cells added (goal at most 1,300), 12 removed, 0 resized, 0 moved, 45 clock leaves, 35,941 nets rerouted by the record (25,478 by sign-off's count), chains of 1,016 to 1,096 flops and 518. The added cells by kind: 170 INVx1, 106 HB1xp67, 90 NAND2, 83 BUFx2, 66 AND2, 54 AO21, 54 NOR2, 45 BUFx24 (leaves), 41 OA211, 40 AO22x1 and fewer of the rest. The flow's final report read -14.8 ps of setup. Scan shift (``make eco-scan-shift``) on its routed netlist passed: 19 chains, 18,938 flops, the longest 1,096, 10.0% over the mean of 996.7.
+
+First sign-off of the ECO (run 6)
+---------------------------------
+
+``make eco-signoff`` on run 6: SIGNOFF FAIL, 26 checks passed, four failed. It was not recorded.
+
+- slack: setup at SS -14.8 ps, three endpoints. The worst is a start path, the core reset (``u_core_reset_sync/rst_n_sync``) to the weight generator's clock gate enable: the reset flop's output went from one load (6.3 fF, 83.8 ps) to two (11.3 fF, 106.8 ps), since the patch hung a distant new load on it. The other two (-2.6 and -2.5 ps) start at ``u_tracker/innovation[15]``, whose output gained 25 new loads (35 in all, 488 ps of slew, 242 ps of delay); one ends at a start flop, one at a new one. ``meas_ready`` to its port kept +32.6 ps, against +148.9 ps in release 1.0, after the patch gave its flop's output 18 loads. Hold at FF: +7.5 ps (a start path, ``meas_data[6]``), and the new paths +15.8 ps at least.
+- electrical: 267 pins over the slew limit at SS. 197 are the new flops' scan enables (9.9 ns): the stitch joined them to the ``scan_en`` port's own net, which release 1.0 buffers, and the port's net then read 1.0 ns. The rest are loads of the overloaded start nets above. ``port_buffers``: ``apb_paddr[4]``, ``apb_paddr[5]`` and ``apb_pwdata[0]`` reached new logic without their input buffer, since the patcher matched a new net to the port's net, which it ranked before the buffer's.
+- crossings: 64 crossings between ``apb_clk`` and ``core_clk`` had no entry, and the entry for ``u_apb_regs.shadow_meas_gate`` matched nothing, since the new registers were named ``eco_cell_N`` and not as the RTL names them.
+- frozen: 109 names of the ``except`` list matched no change: ``FILLER*``, which sign-off does not count as a change, and the delay cells, which ``eco_*`` had already matched.
+
+Fixes for run 7, all in the patch and the place stage: each start net that the patch gives new loads drives them through one new buffer (``eco_iso_N``) that starts at the net's driver, so the start net gains one pin beside its driver and the repair sizes the rest; the stitch takes each new flop's scan enable from its chain neighbour's; a new load of an input port goes on the port's buffer, whichever way the patcher reached the port's net; new registers keep their names from the resynthesized netlist; the ``except`` list names only what ``eco_*`` does not match, without fill.
 
 Spare cells
 -----------

@@ -97,18 +97,25 @@ output_ns = [0.0, 0.1]
 
 # goals of the ECO, estimated before its first run: the patch of about 1,100
 # cells (netlist_patch.py on release 1.0's synthesis), a clock leaf for
-# every ten new flops and some 100 buffers and delay cells of repair. The
-# routing stage takes the wires off every signal net and routes them on
-# their kept guides, which bounds the nets rerouted by the start's 35,265
-# signal nets and the patch's own.
+# every ten new flops and some 100 buffers and delay cells of repair, 1,300
+# cells in all. The routing stage takes the wires off every signal net and
+# routes them on their kept guides, which bounds the nets rerouted by the
+# start's 35,265 signal nets and the patch's own.
+# Raised before run 7, whose method adds a buffer on each start net that
+# a register or a port drives, or that gains two or more new loads (60
+# nets; run 6's sign-off found the start's paths slowed by such loads), and
+# on each scan enable branch that gains two or more new flops (15):
+# 1,100 + 75 + 45 leaves + 150 of repair is about 1,370 cells, so at most
+# 1,400, and 35,265 + 1,100 + 75 + 45 + 200 nets is about 36,690, so at
+# most 36,800.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1300
+max = 1400
 
 [[goal]]
 figure = "nets_rerouted"
-max = 36700
+max = 36800
