@@ -88,10 +88,11 @@ signoff-top:
 # release 1.1, the ECO on release 1.0's routed top. A failing check does
 # not stop the others, and the run fails at the end if any did. Checks run
 # beside the build where their inputs are ready: the slice's sign-off and the
-# four-state and clock gate runs during the top's layout, scan shift during
-# the top's sign-off, then the targets and flat timing, which read both
-# sign-off runs' netlists and SPEF, and the hand-off views, which take the
-# flat reports. Each step's log is in build/signoff_steps.
+# four-state and clock gate runs during the top's layout; once the top is
+# routed, its sign-off with scan shift, then the targets and flat timing,
+# which read both sign-off runs' netlists and SPEF, and the hand-off views,
+# which take the flat reports, beside the ECO's layout; then the ECO's
+# sign-off and scripts. Each step's log is in build/signoff_steps.
 SIGNOFF_STEPS = build/signoff_steps
 
 signoff-step-%:
@@ -112,16 +113,27 @@ signoff:
 	$(MAKE) top-synth PRC_TOP_CORES=8
 	$(MAKE) -j4 top signoff-step-signoff-slice signoff-step-four-state signoff-step-clock-gating PRC_TOP_CORES=8 \
 	  STEP_ARGS="SIGNOFF_JOBS=4 SIGNOFF_RECORD=$(SIGNOFF_RECORD)"
-	$(MAKE) -j2 signoff-step-signoff-top signoff-step-scan-shift STEP_ARGS="SIGNOFF_RECORD=$(SIGNOFF_RECORD)"
-	$(MAKE) -j2 signoff-step-targets signoff-step-flat-timing STEP_ARGS=FLAT_CPUS=0-3
-	$(MAKE) signoff-step-handoff STEP_ARGS="HANDOFF_JOBS=8 HANDOFF_CPUS=4-11"
-	$(MAKE) signoff-step-eco-layout signoff-step-eco-four-state
+	$(MAKE) -j2 signoff-release-1.0-checks signoff-eco-build
 	$(MAKE) -j2 signoff-step-eco-signoff signoff-step-eco-scan-shift STEP_ARGS="SIGNOFF_RECORD=$(SIGNOFF_RECORD)"
 	$(MAKE) -j2 signoff-step-eco-targets signoff-step-eco-flat-timing STEP_ARGS=FLAT_CPUS=0-3
 	$(MAKE) signoff-step-eco-handoff STEP_ARGS="HANDOFF_JOBS=8 HANDOFF_CPUS=4-11"
 	@failed=$$(cd $(SIGNOFF_STEPS) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' '); \
 	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# Once the top is routed, release 1.0's checks (about 14 of the 15 cores
+# with the ECO beside them: 4 sign-off jobs and scan shift, then flat timing
+# and targets, then the hand-off on four cores) run beside the ECO's
+# layout, whose router takes 8 threads.
+.PHONY: signoff-release-1.0-checks signoff-eco-build
+signoff-release-1.0-checks:
+	$(MAKE) -j2 signoff-step-signoff-top signoff-step-scan-shift STEP_ARGS="SIGNOFF_JOBS=4 SIGNOFF_RECORD=$(SIGNOFF_RECORD)"
+	$(MAKE) -j2 signoff-step-targets signoff-step-flat-timing STEP_ARGS=FLAT_CPUS=0-3
+	$(MAKE) signoff-step-handoff STEP_ARGS="HANDOFF_JOBS=4 HANDOFF_CPUS=0-3"
+
+signoff-eco-build:
+	$(MAKE) signoff-step-eco-layout STEP_ARGS="PRC_TOP_CORES=8 ECO_CORES=8"
+	$(MAKE) signoff-step-eco-four-state
 
 clean:
 	rm -rf build/prc_slice build/prc_top build/signoff build/flat build/scan_shift build/targets build/handoff build/handoff_work build/handoff_work_negative build/clock_gating $(SIGNOFF_STEPS) \
