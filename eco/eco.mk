@@ -18,7 +18,7 @@ ECO_HASH     = sha256sum $(1) | sha256sum | cut -c1-64
 
 ECO_RTL_FILES = $(addprefix $(CURDIR)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/prc_top_eco.json'))['files']))"))
 
-.PHONY: eco-src eco-synth eco-patch eco-layout eco-place eco-route eco eco-signoff eco-bench
+.PHONY: eco-src eco-synth eco-patch eco-layout eco-place eco-route eco-fix eco eco-signoff eco-bench
 
 # patched copy of the sources, with the model's tests and the cases checked
 eco-src:
@@ -66,7 +66,7 @@ eco-patch: eco-synth
 # The ECO on the routed database, then the stock final report and GDS of
 # the variant.
 ECO_SETUP_MARGIN     ?= 30
-ECO_HOLD_MARGIN      ?= 15
+ECO_HOLD_MARGIN      ?= 25
 ECO_HOLD_CELL        ?= HB1xp67_ASAP7_75t_L
 ECO_BOX              ?= 3
 ECO_STRIP            ?= signal
@@ -74,6 +74,8 @@ ECO_MAX_DISPLACEMENT ?= 80 20
 ECO_PARASITICS       ?= placement
 ECO_BIN_CAP          ?= 0.55
 ECO_ISOLATE_CELL     ?= BUFx2_ASAP7_75t_L
+ECO_FIX_SETUP        ?= 25
+ECO_FIX_HOLD         ?= 15
 
 eco-layout: eco-patch
 	$(MAKE) eco-place
@@ -91,6 +93,14 @@ eco-place:
 eco-route:
 	ECO_DIR=$(CURDIR)/eco ECO_RESULTS=$(ECO_RESULTS) ECO_VARIANT=$(ECO_VARIANT) ECO_BOX=$(ECO_BOX) ECO_STRIP=$(ECO_STRIP) \
 	  $(PRC_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route
+	$(MAKE) eco-fix
+
+# the last violations on the routed database, then the stock final report
+# and GDS of the variant
+eco-fix:
+	ECO_DIR=$(CURDIR)/eco ECO_RESULTS=$(ECO_RESULTS) ECO_VARIANT=$(ECO_VARIANT) ECO_FIX_SETUP=$(ECO_FIX_SETUP) \
+	  ECO_FIX_HOLD=$(ECO_FIX_HOLD) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_MAX_DISPLACEMENT="$(ECO_MAX_DISPLACEMENT)" \
+	  $(PRC_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco_fix.tcl RUN_LOG_NAME_STEM=7_eco_fix
 	$(PRC_TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	$(ECO_FROZEN) --check
 

@@ -909,7 +909,7 @@ proc prc::eco::report_new_paths {path} {
   foreach name [dict keys $flops] {
     lappend names $name/D $name/SI
   }
-  set names [concat $names $rewired]
+  set names [concat $names $rewired [stitched_inputs]]
   set pins [pins_of $names]
   set out [open $path w]
   puts $out "endpoints [llength $names], found [llength $pins]"
@@ -935,7 +935,9 @@ proc prc::eco::report_new_paths {path} {
   close $out
 }
 
-# The endpoints that the ECO added or rewired
+# The endpoints that the ECO added or rewired: the new flops' data and
+# scan inputs, the start pins that the patch moved to new logic, and the
+# scan inputs that the stitch moved onto a new flop's output
 proc prc::eco::new_endpoints {} {
   variable flops
   variable rewired
@@ -943,7 +945,25 @@ proc prc::eco::new_endpoints {} {
   foreach name [dict keys $flops] {
     lappend names $name/D $name/SI
   }
-  return [pins_of [concat $names $rewired]]
+  return [pins_of [concat $names $rewired [stitched_inputs]]]
+}
+
+proc prc::eco::stitched_inputs {} {
+  variable flops
+  set block [ord::get_db_block]
+  set names {}
+  foreach name [dict keys $flops] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        set inst [$load getInst]
+        if {[[$load getMTerm] getName] eq "SI" && ![dict exists $flops [$inst getName]]} {
+          lappend names "[$inst getName]/SI"
+        }
+      }
+    }
+  }
+  return $names
 }
 
 # Timing pins of database pin names, one name at a time: a list of names

@@ -1,4 +1,6 @@
-# Routing of the ECO: the nets at the new cells, then fill and the record
+# Routing of the ECO: the nets at the new cells, then fill and the record;
+# eco_fix.tcl then fixes the last violations and writes the variant's
+# 6_1_fill.odb
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../$::env(ECO_VARIANT)/7_1_eco_place.odb 6_1_fill.sdc
@@ -64,6 +66,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 prc::eco::check_start $start_places
-prc::eco::record $start_places $start_chains $stripped $::env(ECO_RESULTS)/eco_record.txt
-write_db $::env(ECO_RESULTS)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(ECO_RESULTS)/6_1_fill.sdc
+prc::eco::record $start_places $start_chains $stripped $::env(ECO_RESULTS)/eco_record_route.txt
+write_db $::env(ECO_RESULTS)/7_2_eco_route.odb

@@ -107,14 +107,19 @@ output_ns = [0.0, 0.1]
 # on each scan enable branch that gains two or more new flops (15):
 # 1,100 + 75 + 45 leaves + 150 of repair is about 1,370 cells, so at most
 # 1,400, and 35,265 + 1,100 + 75 + 45 + 200 nets is about 36,690, so at
-# most 36,800.
+# most 36,800. Run 7 came to 1,331 cells and 36,017 nets.
+# Raised again before run 8, whose place stage repairs hold to 25 ps (was
+# 15) on the new endpoints and the scan inputs that the stitch moves, since
+# run 7 lost up to 14 ps of hold from placement to routing: its estimate is
+# 285 delay cells (run 7: 104), so 1,100 + 75 + 50 leaves + 285 + 30 of
+# repair is about 1,540 cells, at most 1,600. The nets stay within 36,800.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1400
+max = 1600
 
 [[goal]]
 figure = "nets_rerouted"

@@ -1,0 +1,180 @@
+# Last violations of the ECO, fixed on its routed database by threshold
+# swaps alone
+#
+# The new paths keep at least ECO_FIX_SETUP ps of setup at the slow corner
+# and ECO_FIX_HOLD ps of hold at the fast one, read on the flow's
+# extraction of the routed database with the SPEF read for each corner
+# (read once, the fast corner's hold came out some ps off sign-off's).
+# A swap between the kit's RVT, LVT and SLVT twins keeps the outline and
+# every pin shape, so no wire moves and nothing is routed again. Setup:
+# new gates on short new paths go one step faster. Hold: new cells on
+# short new paths go one step slower while the new paths keep the setup
+# margin. Delay cells in front of new endpoints come from the place stage;
+# an incremental detailed route of 31 delay cells inserted here went to
+# 711,015 violations at 60% of its first pass on run 7, and was stopped.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../$::env(ECO_VARIANT)/7_2_eco_route.odb 6_1_fill.sdc
+set_propagated_clock [all_clocks]
+source $::env(PRC_COMMON_DIR)/scan.tcl
+source $::env(ECO_DIR)/eco_procs.tcl
+source $::env(ECO_RESULTS)/7_1_eco_place.tcl
+
+set block [ord::get_db_block]
+set setup_margin $::env(ECO_FIX_SETUP)
+set hold_margin $::env(ECO_FIX_HOLD)
+set spef $::env(ECO_RESULTS)/7_3_eco_fix.spef
+
+define_process_corner -ext_model_index 0 X
+proc prc::eco::extract {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# new-path figures at their corners, in ps
+proc prc::eco::new_worst {kind corner} {
+  set delay [expr {$kind eq "setup" ? "max" : "min"}]
+  set paths [find_timing_paths -to [new_endpoints] -path_delay $delay -corner $corner -sort_by_slack]
+  if {![llength $paths]} {
+    utl::error FLW 1060 "eco: no $kind path to a new endpoint"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc prc::eco::pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+prc::eco::extract $spef
+set start_setup [prc::eco::new_worst setup slow]
+set start_hold [prc::eco::new_worst hold fast]
+utl::info FLW 1061 [format "eco fix: new paths at %.1f ps of setup (slow) and %.1f ps of hold (fast)" $start_setup $start_hold]
+report_worst_slack -max
+report_worst_slack -min
+
+# One threshold step faster or slower for a cell, with the same outline
+# and pin shapes, or "" where there is none
+proc prc::eco::vt_step {master direction} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} [$master getName] -> base vt]} {
+    return ""
+  }
+  set order {R L SL}
+  set index [expr {[lsearch $order $vt] + ($direction eq "faster" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set other [[ord::get_db] findMaster ${base}_ASAP7_75t_[lindex $order $index]]
+  if {$other eq "NULL" || [$master getWidth] != [$other getWidth] || [$master getHeight] != [$other getHeight]
+      || [pin_shapes $master] ne [pin_shapes $other]} {
+    return ""
+  }
+  return $other
+}
+
+proc prc::eco::swap {sta_inst master} {
+  replace_cell $sta_inst [lindex [get_lib_cells */[$master getName]] 0]
+}
+
+# New cells of the short paths: gates only for setup, since a faster flop
+# would shorten the hold paths that it launches; gates and flops for hold,
+# but not the cells that setup has swapped.
+proc prc::eco::path_cells {paths with_flops skip} {
+  set found {}
+  foreach timing_path $paths {
+    set points [get_property $timing_path points]
+    foreach point [lrange $points 0 end-1] {
+      set inst [get_cells -quiet -of_objects [get_property $point pin]]
+      if {![llength $inst]} continue
+      set db_inst [sta::sta_to_db_inst $inst]
+      set name [$db_inst getName]
+      if {![is_new $name] || [dict exists $skip $name] || [dict exists $found $name]} continue
+      if {!$with_flops && [[$db_inst getMaster] findMTerm CLK] ne "NULL"} continue
+      dict set found $name [list $db_inst $inst]
+    }
+  }
+  return $found
+}
+
+# setup: new gates on the short new paths one step faster
+set swapped {}
+for {set round 1} {$round <= 6} {incr round} {
+  set short [find_timing_paths -to [prc::eco::new_endpoints] -path_delay max -corner slow \
+               -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin]
+  if {![llength $short]} break
+  set count 0
+  dict for {name cell} [prc::eco::path_cells $short 0 {}] {
+    lassign $cell db_inst sta_inst
+    set before [$db_inst getMaster]
+    set after [prc::eco::vt_step $before faster]
+    if {$after eq ""} continue
+    prc::eco::swap $sta_inst $after
+    dict set swapped $name [list [$before getName] [$after getName]]
+    incr count
+  }
+  utl::info FLW 1062 [format "eco fix: setup round %d, %d new endpoints under %s ps, %d gates one threshold faster, new paths at %.1f ps" \
+    $round [llength $short] $setup_margin $count [prc::eco::new_worst setup slow]]
+  if {$count == 0} break
+}
+
+# hold: new cells on the short new paths one step slower, each kept only
+# while the new paths keep the setup margin
+set slowed {}
+for {set round 1} {$round <= 6} {incr round} {
+  set short [find_timing_paths -to [prc::eco::new_endpoints] -path_delay min -corner fast \
+               -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin]
+  if {![llength $short]} break
+  set count 0
+  dict for {name cell} [prc::eco::path_cells $short 1 $swapped] {
+    lassign $cell db_inst sta_inst
+    set before [$db_inst getMaster]
+    set after [prc::eco::vt_step $before slower]
+    if {$after eq ""} continue
+    prc::eco::swap $sta_inst $after
+    if {[prc::eco::new_worst setup slow] < $setup_margin} {
+      prc::eco::swap $sta_inst $before
+      continue
+    }
+    dict set slowed $name [list [$before getName] [$after getName]]
+    incr count
+  }
+  utl::info FLW 1063 [format "eco fix: hold round %d, %d new endpoints under %s ps, %d cells one threshold slower, new paths at %.1f ps" \
+    $round [llength $short] $hold_margin $count [prc::eco::new_worst hold fast]]
+  if {$count == 0} break
+}
+
+set end_setup [prc::eco::new_worst setup slow]
+set end_hold [prc::eco::new_worst hold fast]
+utl::info FLW 1065 [format "eco fix: %d gates faster, %d cells slower; new paths at %.1f ps of setup (slow) and %.1f ps of hold (fast)" \
+  [dict size $swapped] [dict size $slowed] $end_setup $end_hold]
+report_worst_slack -max
+report_worst_slack -min
+if {$end_setup < $setup_margin || $end_hold < $hold_margin} {
+  utl::warn FLW 1066 "eco fix: new paths short of the margins ($setup_margin ps setup, $hold_margin ps hold)"
+}
+prc::eco::check_start $start_places
+
+# The record counts the whole ECO again; no net is routed here.
+file copy -force $::env(ECO_RESULTS)/eco_record_route.txt $::env(ECO_RESULTS)/eco_record.txt
+set out [open $::env(ECO_RESULTS)/eco_record.txt a]
+puts $out "fix_faster [dict size $swapped]"
+puts $out "fix_slower [dict size $slowed]"
+dict for {name change} $swapped {
+  puts $out "fix_swap $name [join $change { }]"
+}
+dict for {name change} $slowed {
+  puts $out "fix_swap $name [join $change { }]"
+}
+close $out
+write_db $::env(ECO_RESULTS)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(ECO_RESULTS)/6_1_fill.sdc
