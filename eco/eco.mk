@@ -76,6 +76,7 @@ ECO_BIN_CAP          ?= 0.55
 ECO_ISOLATE_CELL     ?= BUFx2_ASAP7_75t_L
 ECO_FIX_SETUP        ?= 25
 ECO_FIX_HOLD         ?= 15
+ECO_FIX_ALL_SETUP    ?= 3
 
 eco-layout: eco-patch
 	$(MAKE) eco-place
@@ -99,7 +100,7 @@ eco-route:
 # and GDS of the variant
 eco-fix:
 	ECO_DIR=$(CURDIR)/eco ECO_RESULTS=$(ECO_RESULTS) ECO_VARIANT=$(ECO_VARIANT) ECO_FIX_SETUP=$(ECO_FIX_SETUP) \
-	  ECO_FIX_HOLD=$(ECO_FIX_HOLD) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_MAX_DISPLACEMENT="$(ECO_MAX_DISPLACEMENT)" \
+	  ECO_FIX_HOLD=$(ECO_FIX_HOLD) ECO_FIX_ALL_SETUP=$(ECO_FIX_ALL_SETUP) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_MAX_DISPLACEMENT="$(ECO_MAX_DISPLACEMENT)" \
 	  $(PRC_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco_fix.tcl RUN_LOG_NAME_STEM=7_eco_fix
 	$(PRC_TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	$(ECO_FROZEN) --check

@@ -89,7 +89,7 @@ proc prc::eco::swap {sta_inst master} {
 # New cells of the short paths: gates only for setup, since a faster flop
 # would shorten the hold paths that it launches; gates and flops for hold,
 # but not the cells that setup has swapped.
-proc prc::eco::path_cells {paths with_flops skip} {
+proc prc::eco::path_cells {paths with_flops skip {only_new 1}} {
   set found {}
   foreach timing_path $paths {
     set points [get_property $timing_path points]
@@ -98,7 +98,7 @@ proc prc::eco::path_cells {paths with_flops skip} {
       if {![llength $inst]} continue
       set db_inst [sta::sta_to_db_inst $inst]
       set name [$db_inst getName]
-      if {![is_new $name] || [dict exists $skip $name] || [dict exists $found $name]} continue
+      if {($only_new && ![is_new $name]) || [dict exists $skip $name] || [dict exists $found $name]} continue
       if {!$with_flops && [[$db_inst getMaster] findMTerm CLK] ne "NULL"} continue
       dict set found $name [list $db_inst $inst]
     }
@@ -153,6 +153,40 @@ for {set round 1} {$round <= 6} {incr round} {
   if {$count == 0} break
 }
 
+# Every signal net was routed again, so the start's own paths moved by a
+# few ps (run 7: +0.87 ps against release 1.0's +5.43 ps at SS). Gates on
+# any path under ECO_FIX_ALL_SETUP ps at the slow corner go one step
+# faster too, start gates included: a swap keeps the cell's place, so
+# [frozen] placement holds, and the record counts them as resized.
+set all_margin $::env(ECO_FIX_ALL_SETUP)
+set start_faster {}
+for {set round 1} {$round <= 6} {incr round} {
+  set short [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+               -slack_max $all_margin]
+  if {![llength $short]} break
+  set count 0
+  dict for {name cell} [prc::eco::path_cells $short 0 [dict merge $swapped $slowed] 0] {
+    lassign $cell db_inst sta_inst
+    set before [$db_inst getMaster]
+    set after [prc::eco::vt_step $before faster]
+    if {$after eq ""} continue
+    prc::eco::swap $sta_inst $after
+    if {[prc::eco::is_new $name]} {
+      dict set swapped $name [list [$before getName] [$after getName]]
+    } else {
+      dict set start_faster $name [list [$before getName] [$after getName]]
+    }
+    incr count
+  }
+  set worst [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
+  utl::info FLW 1068 [format "eco fix: all paths, round %d, %d endpoints under %s ps, %d gates one threshold faster, worst %.1f ps" \
+    $round [llength $short] $all_margin $count $worst]
+  if {$count == 0} break
+}
+set worst_hold [get_property [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0] slack]
+utl::info FLW 1069 [format "eco fix: %d start gates one threshold faster; worst hold of all paths %.1f ps (fast)" \
+  [dict size $start_faster] $worst_hold]
+
 set end_setup [prc::eco::new_worst setup slow]
 set end_hold [prc::eco::new_worst hold fast]
 utl::info FLW 1065 [format "eco fix: %d gates faster, %d cells slower; new paths at %.1f ps of setup (slow) and %.1f ps of hold (fast)" \
@@ -165,14 +199,25 @@ if {$end_setup < $setup_margin || $end_hold < $hold_margin} {
 prc::eco::check_start $start_places
 
 # The record counts the whole ECO again; no net is routed here.
-file copy -force $::env(ECO_RESULTS)/eco_record_route.txt $::env(ECO_RESULTS)/eco_record.txt
-set out [open $::env(ECO_RESULTS)/eco_record.txt a]
+set in [open $::env(ECO_RESULTS)/eco_record_route.txt]
+set text [read $in]
+close $in
+if {![regexp {cells_resized (\d+)} $text -> resized]} {
+  utl::error FLW 1070 "eco fix: no cells_resized in the route stage's record"
+}
+regsub {cells_resized \d+} $text "cells_resized [expr {$resized + [dict size $start_faster]}]" text
+set out [open $::env(ECO_RESULTS)/eco_record.txt w]
+puts -nonewline $out $text
 puts $out "fix_faster [dict size $swapped]"
 puts $out "fix_slower [dict size $slowed]"
 dict for {name change} $swapped {
   puts $out "fix_swap $name [join $change { }]"
 }
 dict for {name change} $slowed {
+  puts $out "fix_swap $name [join $change { }]"
+}
+puts $out "fix_start_faster [dict size $start_faster]"
+dict for {name change} $start_faster {
   puts $out "fix_swap $name [join $change { }]"
 }
 close $out

@@ -148,6 +148,22 @@ First sign-off of the ECO (run 6)
 
 Fixes for run 7, all in the patch and the place stage: each start net that the patch gives new loads drives them through one new buffer (``eco_iso_N``) that starts at the net's driver, so the start net gains one pin beside its driver and the repair sizes the rest; the stitch takes each new flop's scan enable from its chain neighbour's; a new load of an input port goes on the port's buffer, whichever way the patcher reached the port's net; new registers keep their names from the resynthesized netlist; the ``except`` list names only what ``eco_*`` does not match, without fill.
 
+Run 7: start nets behind their own buffers
+------------------------------------------
+
+Place (``make eco-place``, 3.5 minutes): 60 start nets drive their 266 new loads through a BUFx2 each, and 15 scan enable branches their 192 new flops; 1,054 new cells spread to bins under 55% (at most 19.3 um). The first place run showed that the new-path report and the hold repair had found only 9 of 431 endpoints: a list of escaped names passed to ``get_pins`` at once finds only those without brackets, which run 6's rewired ``prdata`` endpoints had too. They are now looked up one at a time, and a name that finds no pin stops the stage. A second place run buffered all 159 start nets with new loads; the one on ``u_tracker/_07482_`` then held a new path to +19.9 ps, so single new loads on gates' nets go unbuffered, as in run 6, where none of them slowed a start path. The placement estimate of the third: new paths at +30.8 ps of setup and +15.2 ps of hold after 104 delay cells. A trial sign-off of crossings, equivalence and structure on the placed database passed. The slew of the shared scan enable branches was then read on that estimate (one went from 32 to 64 loads, 360 ps), which gave the scan enable buffers of the fourth place run, the one routed.
+
+Route (``make eco-route``, 12 threads): 12,157, 1,441, 1,013, 20, 1, 1 and 0 violations in seven passes, 57.5 minutes of detailed routing and 68.7 minutes for the stage with its report and GDS. Record: 1,331 cells added, 12 removed, 0 resized, 0 moved, 50 clock leaves, 36,017 nets rerouted (25,629 by sign-off's count), chains of 1,016 to 1,096 flops and 518. Added by kind: 196 SDFHx1, 171 INVx1, 152 BUFx2, 104 HB1xp67, 90 NAND2x1, 66 AND2x2, 55 AO21x1, 54 NOR2x1, 50 BUFx24 (leaves), 42 AND3x1, 41 OA211x2, 40 XNOR2x2, 40 AO22x1, 36 OR3x1 and fewer of the rest.
+
+Sign-off (``make eco-signoff``): SIGNOFF FAIL, 28 checks passed, among them crossings, electrical, equivalence, clocks (port skew 43.0 ps against 45.2), DRC (54 minutes), LVS and IR (1.72%). Setup at SS +0.87 ps, on a start path (``u_input/slot_tick`` to ``u_weightgen/flip_count[15]``, against +5.43 ps in release 1.0, since every signal net was routed again); power 221.5 mW. Failed:
+
+- slack: hold at FF -7.3 ps from the new ``u_tracker/reseed`` flop into ``u_tracker/pred_beam[0]``'s scan input, which the stitch had moved onto the new flop; the hold repair covered new flops' inputs and rewired pins, not the start scan inputs that the stitch moved. Three endpoints, 9.5 ps in all.
+- frozen: six ``except`` names matched no change: two repair buffers and four delay cells with hierarchical names. Added gates and buffers are no change to ``placement`` or ``clock_tree``; the table now names only the new registers (new clock sinks) and the swept cells.
+
+The flow's own extraction of the routed top, read for each corner, gave the new paths +9.6 ps of setup (``reseed`` and ``outlier``, +30.8 ps at placement) and +0.9 ps of hold (``status_hold[208]``, +15.2 ps at placement) besides the scan input. A post-route stage then put 31 delay cells in front of the short endpoints and routed their nets incrementally; its first detailed routing pass stood at 711,015 violations at 60% and was stopped. Threshold swaps alone on the same database (``eco/eco_fix.tcl``, no wire moved) brought setup to +25.8 ps (16 gates faster) and hold to +2.4 ps (38 cells slower), with five endpoints left under 15 ps.
+
+Fixes for run 8: the place stage repairs hold to 25 ps (was 15) on the new endpoints and the moved scan inputs (285 delay cells at the estimate), and ``eco/eco_fix.tcl`` runs after the route: new gates faster where new paths are under 25 ps of setup, new cells slower where they are under 15 ps of hold, and any gate one step faster on a path under 3 ps of setup.
+
 Spare cells
 -----------
 
