@@ -102,6 +102,8 @@ eco-fix:
 	ECO_DIR=$(CURDIR)/eco ECO_RESULTS=$(ECO_RESULTS) ECO_VARIANT=$(ECO_VARIANT) ECO_FIX_SETUP=$(ECO_FIX_SETUP) \
 	  ECO_FIX_HOLD=$(ECO_FIX_HOLD) ECO_FIX_ALL_SETUP=$(ECO_FIX_ALL_SETUP) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_MAX_DISPLACEMENT="$(ECO_MAX_DISPLACEMENT)" \
 	  $(PRC_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco_fix.tcl RUN_LOG_NAME_STEM=7_eco_fix
+	ECO_DIR=$(CURDIR)/eco ECO_RESULTS=$(ECO_RESULTS) ECO_VARIANT=$(ECO_VARIANT) \
+	  $(PRC_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco_fix_apply.tcl RUN_LOG_NAME_STEM=7_eco_fix_apply
 	$(PRC_TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	$(ECO_FROZEN) --check
 

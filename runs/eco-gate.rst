@@ -1,7 +1,7 @@
 Release 1.1 ECO: the innovation gate
 ====================================
 
-The innovation gate goes into release 1.0's routed top as an ECO (``make eco-layout``). The base is release 1.0 rebuilt from a clean clone of 0b65d60 with ``make signoff``, whose slice and top came out with the release's figures (slice setup +15.9 ps, hold +13.2 ps). The stage has four steps, each with its own output in ``build/eco`` or the ``gate`` variant of the top:
+The innovation gate goes into release 1.0's routed top as an ECO (``make eco-layout``). The base is release 1.0 rebuilt from a clean clone of 0b65d60 with ``make signoff``, whose slice and top came out with the release's figures (slice setup +15.9 ps, hold +13.2 ps). The stage has five steps, each with its own output in ``build/eco`` or the ``gate`` variant of the top:
 
 =============  ===========================================================================  ==========
 Step           What it does                                                                 Time
@@ -9,9 +9,11 @@ Step           What it does                                                     
 eco-synth      the patched RTL through the top's synthesis, changed modules spliced into     3 min
                release 1.0's netlist (``eco/splice_synth.py``)
 eco-patch      both netlists dumped, the patch found and proved (``eco/netlist_patch.py``)   5 min
-eco-place      patch applied, new cells placed with every start cell locked, scan, clock    6 min
+eco-place      patch applied, new cells placed with every start cell locked, scan, clock    4 min
                leaves, repair of new cells, delay cells for hold
 eco-route      wires taken off, detailed routing, fill, the record                           see below
+eco-fix        threshold swaps found on the flow's extraction, made on the routed           13 min
+               database in a session of their own, final report, GDS (run 8 on)
 =============  ===========================================================================  ==========
 
 Finding the patch
@@ -164,12 +166,21 @@ The flow's own extraction of the routed top, read for each corner, gave the new 
 
 Fixes for run 8: the place stage repairs hold to 25 ps (was 15) on the new endpoints and the moved scan inputs (285 delay cells at the estimate), and ``eco/eco_fix.tcl`` runs after the route: new gates faster where new paths are under 25 ps of setup, new cells slower where they are under 15 ps of hold, and any gate one step faster on a path under 3 ps of setup.
 
+Run 8: hold repaired to 25 ps, post-route swaps
+-----------------------------------------------
+
+Place (``make eco-place``, 4 minutes): the same 60 start-net and 15 scan enable buffers; hold repaired to 25 ps on the new endpoints and the moved scan inputs with 285 delay cells (run 7: 104 at 15 ps); new paths at +30.8 ps of setup and +25.0 ps of hold at the estimate.
+
+Route and fix (``make eco-route``, 12 threads, 79.5 minutes with the fix, report and GDS): 12,598, 1,534, 1,004, 24, 4, 4 and 0 violations in seven passes, 65.1 minutes of detailed routing. The fix stage read the new paths at +12.6 ps of setup and +4.4 ps of hold on the flow's extraction, swapped 16 new gates one threshold faster (setup +28.4 ps) and 20 new cells one slower (hold +15.2 ps), and found no path under 3 ps of setup, so no start gate was swapped; the least hold of all paths read +5.2 ps at the fast corner. The flow's final report: setup +6.48 ps, no negative slack. Record: 1,512 cells added (goal at most 1,600), 12 removed, 0 resized, 0 moved, 50 clock leaves, 36,198 nets rerouted (goal at most 36,800), chains as in run 7. Added by kind: 285 HB1xp67, 196 SDFHx1, 171 INVx1, 152 BUFx2, 90 NAND2x1, 66 AND2x2, 55 AO21x1, 54 NOR2x1, 50 BUFx24 (leaves), 42 AND3x1, 41 OA211x2, 40 XNOR2x2, 40 AO22x1, 36 OR3x1 and fewer of the rest. ``runs/prc_top_eco_routed.png`` is its layout.
+
+Sign-off of run 8 (``make eco-signoff``, 10 jobs) was stopped after 25 minutes with routing and LVS failed: sign-off's routing check found 17,414 Min_Area violations on M2, 1,997 Corner_Spacing on M3 and more, and LVS five database wires missing from the GDS, because the fix stage had written the database after ``extract_parasitics``, which drops the router's patches. Every other check that had finished passed: slack (setup +6.48 ps at SS on ``u_input/slot_tick`` to ``u_weightgen/flip_count[15]``, hold +4.07 ps at FF on ``meas_data[6]`` to ``u_tracker/meas_angle[6]``, both start paths), electrical, frozen, crossings, equivalence, clocks, gatesim, power (221.5 mW), IR, mutants, coverage, bench. On sign-off's own extraction, read with ``eco/eco_procs.tcl``'s endpoint list (445 new endpoints, the 14 moved scan inputs among them), the new paths had +28.4 ps of setup at SS (``u_tracker/state[7]``) and +15.2 ps of hold at FF (``u_apb_regs/cfg_meas_gate[24]``'s scan input). Scan shift (``make eco-scan-shift``) passed on the routed netlist. The fix stage now writes its swaps to a list, and ``eco/eco_fix_apply.tcl`` makes them on the routed database in a session with no extraction; run again so, it made the same 36 swaps.
+
 Spare cells
 -----------
 
-The patch needs 196 scan flops, 165 inverters, 92 buffers and about 650 gates of 30 kinds (80 AO21, 76 NAND2, 74 NOR2, 59 AND3, 50 AND2, 40 OA211, 38 AO22, 34 XNOR2, 33 OR3 and fewer of the rest), with 22 clock leaf buffers and 80 delay cells on top. To make it metal-only, the base layers would have needed about 1,300 spare cells within the 20 um leaf span of the tracker's and the APB registers' flops: some 200 SDFHx1, 25 clock buffers of the leaf size, 100 HB1 delay cells, 250 INVx1 and BUFx2, and 700 two- to four-input gates spread over NAND2, NOR2, AO21, AND3, OA211, AO22 and XNOR2. That is 4.5% of the top's 28,660 cells, where a spare set is usually sized at 1 to 3%, so this change would have needed its own resynthesis even with spares.
+Run 8 added 196 scan flops, 171 inverters, 152 BUFx2 (75 of them the start nets' and scan enables' buffers), 50 clock leaf buffers, 285 delay cells and about 660 gates of 30 kinds (90 NAND2, 66 AND2, 55 AO21, 54 NOR2, 42 AND3, 41 OA211, 40 XNOR2, 40 AO22, 36 OR3 and fewer of the rest). To make it metal-only, the base layers would have needed about 1,500 spare cells within the 20 um leaf span of the tracker's and the APB registers' flops: some 200 SDFHx1, 50 clock buffers of the leaf size, 300 HB1 delay cells, 330 INVx1 and BUFx2, and 650 two- to four-input gates spread over NAND2, NOR2, AO21, AND2, AND3, OA211, AO22 and XNOR2. That is 5.3% of the top's 28,660 cells, where a spare set is usually sized at 1 to 3%, so this change would have needed its own resynthesis even with spares.
 
 Run time
 --------
 
-Against a full top rebuild (97 minutes from synthesis to the final report in the rebuild at 0b65d60, 57 of them in detailed routing, on the same shared machine), the ECO's synthesis, patch and place stages took about 14 minutes. The route stage is the open cost: 40 minutes a router pass with every signal net stripped, and about 23 minutes for the first pass with the box.
+Against a full top rebuild (97 minutes from synthesis to the final report in the rebuild at 0b65d60, 57 of them in detailed routing, 8 threads), run 8 took 4 minutes for the patch (synthesis kept), 4 for placement and 79.5 for routing, fix, report and GDS at 12 threads: about 88 minutes. The route stage takes the wires off every signal net, so it costs nearly a full detailed route; the box mode, which strips fewer nets, had not converged after three passes (run 3).
