@@ -175,6 +175,8 @@ Route and fix (``make eco-route``, 12 threads, 79.5 minutes with the fix, report
 
 Sign-off of run 8 (``make eco-signoff``, 10 jobs) was stopped after 25 minutes with routing and LVS failed: sign-off's routing check found 17,414 Min_Area violations on M2, 1,997 Corner_Spacing on M3 and more, and LVS five database wires missing from the GDS, because the fix stage had written the database after ``extract_parasitics``, which drops the router's patches. Every other check that had finished passed: slack (setup +6.48 ps at SS on ``u_input/slot_tick`` to ``u_weightgen/flip_count[15]``, hold +4.07 ps at FF on ``meas_data[6]`` to ``u_tracker/meas_angle[6]``, both start paths), electrical, frozen, crossings, equivalence, clocks, gatesim, power (221.5 mW), IR, mutants, coverage, bench. On sign-off's own extraction, read with ``eco/eco_procs.tcl``'s endpoint list (445 new endpoints, the 14 moved scan inputs among them), the new paths had +28.4 ps of setup at SS (``u_tracker/state[7]``) and +15.2 ps of hold at FF (``u_apb_regs/cfg_meas_gate[24]``'s scan input). Scan shift (``make eco-scan-shift``) passed on the routed netlist. The fix stage now writes its swaps to a list, and ``eco/eco_fix_apply.tcl`` makes them on the routed database in a session with no extraction; run again so, it made the same 36 swaps.
 
+Partial sign-off of the corrected run 8 database (``signoff run signoff/prc_top_eco.toml --only routing,lvs,slack,electrical,frozen,placement,goals``, 21 minutes): routing, LVS, slack (setup +6.48 ps at SS, hold +4.07 ps at FF), electrical, frozen and placement passed, and the ECO's goals (1,512 cells added against 1,600, 0 moved, 25,844 nets rerouted by sign-off's count against 36,800); the two bench goals erred only for want of the bench in a partial run. A whole sign-off run, with DRC, of this database has not run.
+
 Spare cells
 -----------
 

@@ -6,7 +6,7 @@ Masvingo-PRC is the downlink beam-and-Doppler precoder of an air-to-ground base-
 
 Both levels are signed off: one clean `make signoff` from an empty build folder (commit d0cfb2a, 2 h 34 min on 15 cores, `runs/clean-signoff.rst`) gave **SIGNOFF PASS** for the slice with constraint set version 2 and **SIGNOFF PASS** for the top, and the four-state, clock gate, scan shift, flat timing, target and hand-off scripts passed in the same run. Figures below come from that run unless a row says otherwise. This is **release 1.0** (`runs/release-1.0.rst`): `signoff run --release` passed on both levels against that run's build. The RTL is frozen at 939f95a, with one change after the freeze, the stations' own reset and enable registers (`runs/rtl-freeze.rst`).
 
-**Release 1.1 is in progress and not signed off.** It adds the tracker's innovation gate (`MEAS_GATE` at 0x030, `GATE_COUNT` at 0x058, a run of outliers per track with reseeding; interface document) as an ECO on release 1.0's routed top, with release 1.0's RTL, scripts and database unchanged: `eco/` holds the RTL, model and test patches and the ECO stage (`make eco-layout`), and `signoff/prc_top_eco.toml` its sign-off. Release 1.0 was rebuilt from a clean clone of 0b65d60 for it, and gave SIGNOFF PASS again at both levels with the same figures. The patched bench passes all twelve runs, with coverage and mutants on the patched RTL (27 of 30 and 18 of 20 mutants caught, no survivor in the new logic), and the four-state run passes on the patched sources. The ECO's patch (1,100 cells, 196 of them flops, 12 swept) has been placed, stitched and clocked on the routed top with no start cell moved. Its detailed routing had come down to 2,982 violations after three router passes when this work stopped, so its sign-off and the scripts on its top are still open (`runs/eco-gate.rst`, `signoff/pending`). README figures of release 1.1 come from commit 0e3c206.
+**Release 1.1 is in progress and not signed off.** It adds the tracker's innovation gate (`MEAS_GATE` at 0x030, `GATE_COUNT` at 0x058, a run of outliers per track with reseeding; interface document) as an ECO on release 1.0's routed top, with release 1.0's RTL, scripts and database unchanged: `eco/` holds the RTL, model and test patches and the ECO stage (`make eco-layout`), and `signoff/prc_top_eco.toml` its sign-off. The patched bench passes all twelve runs, with coverage and mutants on the patched RTL, and the four-state run passes on the patched sources. ECO run 8 (`runs/eco-gate.rst`) on the release 1.0 rebuild from 0b65d60 added 1,512 cells (196 flops, 285 delay cells, 75 buffers that keep new loads off start nets, 50 clock leaves), removed 12, moved none, and rerouted every signal net (36,198 by its record) clean in seven router passes; threshold swaps on the routed database then fixed the last new-path misses with no wire moved. Its sign-off passed slack (setup +6.48 ps at SS, hold +4.07 ps at FF, both on start paths; new paths +28.4 ps and +15.2 ps), frozen, crossings, equivalence, electrical, clocks, power and IR, and failed routing and LVS, since the fix stage had written the database after an extraction that drops the router's patches. The swaps are now made in a session of their own, and a partial sign-off of the corrected database (`--only routing,lvs,slack,electrical,frozen,placement,goals`) passed routing, LVS, slack (same figures), electrical, frozen, placement and the ECO goals (1,512 cells added, 0 moved, 25,844 nets rerouted by sign-off's count); its two bench goals had no bench figure in a partial run. Scan shift passed on the ECO's routed netlist. Open for release 1.1: a whole sign-off run of the ECO top, flat timing, targets and hand-off on it, `signoff run --release`, and one clean `make signoff` with the ECO steps (`signoff/pending`). README figures of release 1.1 come from ECO run 8, built with the scripts of 2bbcf90.
 
 ## Targets
 
@@ -20,6 +20,8 @@ Figures come from the runs listed in `runs/README.rst`; "clean run" is the `make
 | Top's own cells (synthesis) | plan 15,000, ceiling 30,000 | 28,660 (1.9 times the plan) | clean run |
 | Slice setup and hold, SS and FF, both modes | no violation | setup +15.9 ps, hold +13.2 ps | clean run, SIGNOFF PASS |
 | Top setup and hold | no violation | setup +5.43 ps (SS), hold +11.62 ps (FF), both modes | clean run, SIGNOFF PASS |
+| Release 1.1 ECO top, setup and hold | no violation; new paths at least 20 ps of setup (SS) and 10 ps of hold (FF) | setup +6.48 ps (SS), hold +4.07 ps (FF), both on start paths; new paths +28.4 ps and +15.2 ps | ECO run 8, `make eco-signoff` (slack passed; the run failed routing and LVS, see above) |
+| Release 1.1 ECO figures | cells moved 0, cells added at most 1,600, nets rerouted at most 36,800 (own goals) | 0 moved, 1,512 added, 12 removed, 36,198 rerouted by the record | ECO run 8 |
 | Flat setup and hold across both levels | no violation, every slice port group in all eight instances | setup +5.4 ps (SS), hold +7.3 ps (FF), both modes; per instance in `runs/flat/after_flat_summary.txt` | clean run, `runs/flat-timing-after.rst` |
 | Clock slew at the top | at most 60 ps at TT | 42.1 ps | clean run |
 | Top clock balance | port registers within 5% of the period of the mean | 41.5 ps (limit 45.2 ps); every slice within 11 ps of the top's mean after the tree | clean run |
@@ -45,7 +47,7 @@ OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with read_slang, OpenROAD, Verilator,
 
 It runs the model's unit tests, checks the generated cases and sine table, runs the four-state reset check and the slice clock gate check in Icarus (each also on a bad input that must fail), runs `signoff` on the bench with coverage and mutants, applies the release 1.1 patches and runs the patched bench and the four-state run on them, takes the slice through placement with its checks, writes early slice views, synthesizes the top, and runs `signoff --early` on both levels.
 
-`make signoff` rebuilds both levels to GDS from an empty build folder and runs `signoff` on each level, the four-state and clock gate runs, the scan shift simulation (`make scan-shift`), the target scripts (`make targets`), flat timing across both levels (`make flat-timing`) and the hand-off views (`make handoff`), each step's log in `build/signoff_steps`. It took 2 h 34 min on 15 cores (commit d0cfb2a) and runs outside CI. `make top-eco` is the ECO stage on the routed top (threshold swaps only, no wire moved), read by sign-off with `-D variant=eco`. After these, `make signoff` applies the release 1.1 ECO to the routed top (`make eco-layout`) and runs its sign-off, the four-state run on the patched sources, scan shift, targets, flat timing and hand-off on the ECO's top. Those steps were added after the clean run at d0cfb2a and have not yet run in one piece.
+`make signoff` rebuilds both levels to GDS from an empty build folder and runs `signoff` on each level, the four-state and clock gate runs, the scan shift simulation (`make scan-shift`), the target scripts (`make targets`), flat timing across both levels (`make flat-timing`) and the hand-off views (`make handoff`), each step's log in `build/signoff_steps`. It took 2 h 34 min on 15 cores (commit d0cfb2a) and runs outside CI. `make top-eco` is the ECO stage on the routed top (threshold swaps only, no wire moved), read by sign-off with `-D variant=eco`. `make signoff` also applies the release 1.1 ECO to the routed top (`make eco-layout`: patch, place, route and the post-route fix), beside release 1.0's sign-off and scripts once the top is routed, and then runs the ECO's sign-off, the four-state run on the patched sources, scan shift, targets, flat timing and hand-off on the ECO's top. Those steps were added after the clean run at d0cfb2a and have not yet run in one piece.
 
 ## Hand-off views
 
@@ -79,7 +81,7 @@ It runs the model's unit tests, checks the generated cases and sine table, runs 
 
 ## Open
 
-- Release 1.1: the ECO top's detailed routing, its sign-off run, scan shift, flat timing, targets and hand-off on it, `signoff run --release` on the ECO configuration, and one clean `make signoff` with the ECO (`runs/eco-gate.rst`). Setup of the new paths was +44.1 ps and their hold +15.3 ps with placement parasitics only.
+- Release 1.1: flat timing, targets and hand-off on the ECO top (run 8), `signoff run --release` on `signoff/prc_top_eco.toml`, and one clean `make signoff` with the ECO steps in it. The ECO reroutes every signal net, so the start's own paths moved: setup +6.48 ps against +5.43 ps, hold at FF +4.07 ps against +11.62 ps in release 1.0 (`runs/eco-gate.rst`).
 
 - The ECO stage (`make top-eco`, threshold swaps only) ran once on a routed top (155622c) and found nothing to swap; no swap has been signed off.
 - The top's own logic is 1.9 times its 15,000-cell plan, within the 30,000 ceiling.
