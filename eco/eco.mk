@@ -77,6 +77,7 @@ ECO_ISOLATE_CELL     ?= BUFx2_ASAP7_75t_L
 ECO_FIX_SETUP        ?= 25
 ECO_FIX_HOLD         ?= 15
 ECO_FIX_ALL_SETUP    ?= 3
+ECO_FIX_ALL_HOLD     ?= 10
 
 eco-layout: eco-patch
 	$(MAKE) eco-place
@@ -100,7 +101,7 @@ eco-route:
 # and GDS of the variant
 eco-fix:
 	ECO_DIR=$(CURDIR)/eco ECO_RESULTS=$(ECO_RESULTS) ECO_VARIANT=$(ECO_VARIANT) ECO_FIX_SETUP=$(ECO_FIX_SETUP) \
-	  ECO_FIX_HOLD=$(ECO_FIX_HOLD) ECO_FIX_ALL_SETUP=$(ECO_FIX_ALL_SETUP) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_MAX_DISPLACEMENT="$(ECO_MAX_DISPLACEMENT)" \
+	  ECO_FIX_HOLD=$(ECO_FIX_HOLD) ECO_FIX_ALL_SETUP=$(ECO_FIX_ALL_SETUP) ECO_FIX_ALL_HOLD=$(ECO_FIX_ALL_HOLD) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_MAX_DISPLACEMENT="$(ECO_MAX_DISPLACEMENT)" \
 	  $(PRC_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco_fix.tcl RUN_LOG_NAME_STEM=7_eco_fix
 	ECO_DIR=$(CURDIR)/eco ECO_RESULTS=$(ECO_RESULTS) ECO_VARIANT=$(ECO_VARIANT) \
 	  $(PRC_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco_fix_apply.tcl RUN_LOG_NAME_STEM=7_eco_fix_apply
@@ -142,8 +143,11 @@ eco-scan-shift:
 eco-flat-timing:
 	$(MAKE) flat-timing FLAT_TOP_RUN=$(ECO_SIGNOFF_RUN) FLAT_WORK=build/flat_eco
 
+# The patched design's bench runs each test with cases=cases.log, which
+# the bench's log names carry.
 eco-targets:
 	$(MAKE) targets TARGETS_OUT=build/targets_eco TARGETS_SIGNOFF_CONFIG=signoff/prc_top_eco.toml \
+	  TARGETS_BENCH_LOG="build/targets_eco/bench/bench/run.test=workload,cases=cases.log" \
 	  TARGETS_TOP_ODB=$(ECO_RESULTS)/6_final.odb TARGETS_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
 	  TARGETS_POWER_TOP_NETLIST=$(ECO_SIGNOFF_RUN)/layout/final.v \
 	  TARGETS_POWER_TOP_SPEF=$(ECO_SIGNOFF_RUN)/parasitics/TT.spef

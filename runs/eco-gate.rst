@@ -177,6 +177,22 @@ Sign-off of run 8 (``make eco-signoff``, 10 jobs) was stopped after 25 minutes w
 
 Partial sign-off of the corrected run 8 database (``signoff run signoff/prc_top_eco.toml --only routing,lvs,slack,electrical,frozen,placement,goals``, 21 minutes): routing, LVS, slack (setup +6.48 ps at SS, hold +4.07 ps at FF), electrical, frozen and placement passed, and the ECO's goals (1,512 cells added against 1,600, 0 moved, 25,844 nets rerouted by sign-off's count against 36,800); the two bench goals erred only for want of the bench in a partial run. A whole sign-off run, with DRC, of this database has not run.
 
+Run 8: the scripts, and a hold step in the fix stage
+----------------------------------------------------
+
+The release 1.0 scripts then ran on the corrected run 8 database (scripts at 7e30c76), with the partial sign-off's netlist and SPEF:
+
+- ``make eco-flat-timing``: FAIL in func_FF and shift_FF, hold -1.3 ps on ``meas_data[6]`` to ``u_tracker/meas_angle[6]``, one endpoint; setup +137.3 ps at FF, and no other violation. The top's own sign-off gave that path +4.07 ps. Flat timing counts the input budget from the mean register arrival over both levels, 295.6 ps at FF, where the top's sign-off counts it from the top's, 300.9 ps, so an input's hold path reads 5.3 ps shorter at the flat level. Release 1.0 had +11.6 ps on this path at the top; the reroute of every signal net took it to +4.1 ps.
+- ``make eco-targets``: FAIL in latency only, since the script looked for ``run.test=workload.log`` and the patched design's bench names its logs ``run.test=workload,cases=cases.log``. SLVT share (top 0.53%), slice utilization (56.84%), channels (4.032 um) and idle power (1.89%, 2.940 of 155.702 mW) passed. The log's name is now set by ``eco/eco.mk``; ``make targets-latency`` on that run's bench log then gave 20 cycles in every slice (limit 29).
+
+The fix stage now has a hold step over all paths (``ECO_FIX_ALL_HOLD``, 10 ps at the fast corner on its extraction): gates on a path under it go one threshold slower, start gates included and counted as resized, each kept only while every path through it keeps ``ECO_FIX_SETUP`` (25 ps) at the slow corner. 10 ps covers the 5.3 ps between the two levels' mean arrivals and the 1.1 ps by which the fix stage's extraction read run 8's least hold above sign-off's.
+
+The fix stage ran again on run 8's routed database (``make eco-fix ECO_VARIANT=gatefix``, 14 minutes with report and GDS): the same 16 gates faster and 20 new cells slower, and in the new step three endpoints under 10 ps, seven gates one threshold slower (one new delay cell, and the port buffers ``input381`` and ``input414``, two AND3x1 and two BUFx3 on the ``meas_data[6]`` and ``meas_data[10]`` paths, LVT to RVT), least hold of all paths +10.0 ps; 43 swaps made on the routed database, 6 cells resized. On that database:
+
+- partial sign-off (``--only slack,frozen,placement,routing,lvs,electrical,clocks,goals``, 15 minutes): slack, frozen, placement, routing, LVS, electrical and clocks passed; setup +6.48 ps at SS, hold +8.93 ps at FF (release 1.0: +5.43 and +11.62 ps); the two bench goals erred only for want of the bench in a partial run.
+- ``make eco-flat-timing``: PASS in all four sessions, no violation, least setup +6.5 ps (func_SS, ``u_input/slot_tick`` to ``u_weightgen/flip_count[15]``), least hold +3.6 ps (func_FF and shift_FF, ``meas_data[9]`` to ``u_tracker/meas_angle[9]``); release 1.0's flat run gave +5.4 and +7.3 ps.
+- ``make eco-handoff``: PASS, 55 files and the manifest, every resolved SDC matching (largest difference 0.004 ps), 694 s on two jobs.
+
 Spare cells
 -----------
 

@@ -29,7 +29,7 @@ endif
 TARGETS_BENCH_DIR ?= $(TARGETS_OUT)/bench
 TARGETS_RUN_BENCH ?= 1
 TARGETS_SIGNOFF_CONFIG ?= signoff/prc_top.toml
-TARGETS_BENCH_LOG  = $(TARGETS_BENCH_DIR)/bench/run.test=workload.log
+TARGETS_BENCH_LOG ?= $(TARGETS_BENCH_DIR)/bench/run.test=workload.log
 
 # limits
 # The slice utilization of 54% is a sizing target without a tolerance of its
