@@ -114,8 +114,9 @@ signoff:
 	$(MAKE) -j4 top signoff-step-signoff-slice signoff-step-four-state signoff-step-clock-gating PRC_TOP_CORES=8 \
 	  STEP_ARGS="SIGNOFF_JOBS=4 SIGNOFF_RECORD=$(SIGNOFF_RECORD)"
 	$(MAKE) -j2 signoff-release-1.0-checks signoff-eco-build
-	$(MAKE) -j2 signoff-step-eco-signoff signoff-step-eco-scan-shift STEP_ARGS="SIGNOFF_RECORD=$(SIGNOFF_RECORD)"
-	$(MAKE) -j2 signoff-step-eco-targets signoff-step-eco-flat-timing STEP_ARGS=FLAT_CPUS=0-3
+	$(MAKE) -j2 signoff-step-eco-signoff signoff-step-eco-scan-shift STEP_ARGS="SIGNOFF_JOBS=12 SIGNOFF_RECORD=$(SIGNOFF_RECORD)"
+	$(MAKE) -j3 signoff-step-eco-targets signoff-step-eco-flat-timing $(if $(SIGNOFF_RECORD),signoff-step-eco-release) \
+	  STEP_ARGS="FLAT_CPUS=0-3 SIGNOFF_JOBS=9"
 	$(MAKE) signoff-step-eco-handoff STEP_ARGS="HANDOFF_JOBS=8 HANDOFF_CPUS=4-11"
 	@failed=$$(cd $(SIGNOFF_STEPS) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' '); \
 	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
@@ -131,8 +132,10 @@ signoff-release-1.0-checks:
 	$(MAKE) -j2 signoff-step-targets signoff-step-flat-timing STEP_ARGS=FLAT_CPUS=0-3
 	$(MAKE) signoff-step-handoff STEP_ARGS="HANDOFF_JOBS=4 HANDOFF_CPUS=0-3"
 
+# The ECO's router takes 12 threads, as in ECO run 8 (runs/eco-gate.rst),
+# whose route the stage then repeats on the same start.
 signoff-eco-build:
-	$(MAKE) signoff-step-eco-layout STEP_ARGS="PRC_TOP_CORES=8 ECO_CORES=8"
+	$(MAKE) signoff-step-eco-layout STEP_ARGS="PRC_TOP_CORES=12 ECO_CORES=8"
 	$(MAKE) signoff-step-eco-four-state
 
 clean:

@@ -129,6 +129,10 @@ eco-bench: eco-src
 eco-signoff:
 	signoff run signoff/prc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
+# release bars on the same build, once eco-signoff has recorded its figures
+eco-release:
+	signoff run signoff/prc_top_eco.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release_1.1
+
 # The release 1.0 scripts on the ECO's top and patched sources
 ECO_SIGNOFF_RUN = build/signoff/prc_top-eco
 

@@ -11,6 +11,7 @@ e74c128     stopped at the top  slice PASS; ORFS ``finish`` cannot start the top
 e22f9e6     stopped in routing  slice PASS; the top's detailed routing stopped converging and was stopped at pass 20
 155622c     2 h 25 min          in one piece: slice PASS, top FAIL, scan shift and flat timing FAIL; targets and hand-off pass
 d0cfb2a     2 h 34 min        in one piece: slice PASS, top PASS, and every script passes
+7e30c76     stopped at the top  first run with the release 1.1 steps; slice PASS, top rebuilt equal to the 0b65d60 rebuild; stopped before the ECO steps
 ==========  ==================  =========================================================================================
 
 Run at e22f9e6
@@ -90,3 +91,9 @@ detailed routing passes         6               4
 ==============================  ==============  ==============  ============
 
 The clock tree stage took two delay buffers off the ungated register tree, and that group ended within 2 ps of the mean (the port registers' spread was measured on the flow's SPEF before sign-off with the same result, 0 of 367 over). Flat timing passed in both modes at SS and FF with every driver annotated (``runs/flat-timing-after.rst``). The figures in ``runs/signoff.csv`` come from this run (``--record``).
+
+Run at 7e30c76
+--------------
+
+The first ``make signoff`` with the release 1.1 steps started at 21:46 UTC in a fresh clone with an empty build folder. The slice, its views and the top were built, and the slice's sign-off passed (``signoff: signoff-slice passed in 1452 s``) with the four-state and clock gate runs. The routed top came out equal to the rebuild at 0b65d60 that ECO run 8 started from: the router went 10,892, 1,198, 810, 33 and 0 violations in both, to 326,072 um of wire and 343,433 vias, and ``6_final.v`` and ``6_final.def`` (without their header lines) have the same checksums. The run was stopped at 01:25 UTC, when the top was routed and before the ECO steps, since run 8's scripts had meanwhile found two faults in them at this commit (flat timing's hold miss at ``meas_data[6]`` and the targets' bench log name, ``runs/eco-gate.rst``) and the run could not end within the session. Release 1.0's top sign-off, scripts and the ECO steps did not run in it.
+
