@@ -79,8 +79,13 @@ ECO_FIX_HOLD         ?= 15
 ECO_FIX_ALL_SETUP    ?= 3
 ECO_FIX_ALL_HOLD     ?= 10
 
-eco-layout: eco-patch
-	$(MAKE) eco-place
+# Patch and placement on ECO_PLACE_CORES threads and the route on
+# PRC_TOP_CORES, as ECO run 8 was built (4 and 12), so that a rebuild
+# repeats that run's database.
+ECO_PLACE_CORES ?= 4
+eco-layout:
+	$(MAKE) eco-patch PRC_TOP_CORES=$(ECO_PLACE_CORES)
+	$(MAKE) eco-place PRC_TOP_CORES=$(ECO_PLACE_CORES)
 	$(MAKE) eco-route
 
 # placement, clock, scan and repair of the patch, from the patch script
