@@ -193,6 +193,34 @@ The fix stage ran again on run 8's routed database (``make eco-fix ECO_VARIANT=g
 - ``make eco-flat-timing``: PASS in all four sessions, no violation, least setup +6.5 ps (func_SS, ``u_input/slot_tick`` to ``u_weightgen/flip_count[15]``), least hold +3.6 ps (func_FF and shift_FF, ``meas_data[9]`` to ``u_tracker/meas_angle[9]``); release 1.0's flat run gave +5.4 and +7.3 ps.
 - ``make eco-handoff``: PASS, 55 files and the manifest, every resolved SDC matching (largest difference 0.004 ps), 694 s on two jobs.
 
+Run 8 with the hold step: whole sign-off and every script
+---------------------------------------------------------
+
+The ``gatefix`` database (run 8's route, fixed by the fix stage at dd15ad6) then had a whole sign-off run (``signoff run`` on ``signoff/prc_top_eco.toml`` with that variant's database and GDS, 8 jobs, 76 minutes, DRC the longest check at 75 minutes)::
+
+    SIGNOFF PASS prc_top-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+=============================  ==============  ==============  ============
+Figure                         release 1.0     ECO (gatefix)   limit
+=============================  ==============  ==============  ============
+setup slack (SS)               +5.43 ps        +6.48 ps        0
+hold slack (FF)                +11.62 ps       +8.93 ps        0
+flat setup slack               +5.4 ps         +6.5 ps         0
+flat hold slack                +7.3 ps         +3.6 ps         0
+port skew                      41.5 ps         42.6 ps         45.2 ps
+clock slew (TT)                42.1 ps         42.3 ps         60 ps
+clock skew                     73.8 ps         97.8 ps
+power                          221.5 mW        221.5 mW
+static IR drop                 1.72%           1.72%           2.5%
+cells added / removed          -               1,512 / 12      1,600
+cells resized / moved          -               6 / 0           - / 0
+nets rerouted (sign-off)       -               25,844          36,800
+=============================  ==============  ==============  ============
+
+Release 1.0's figures are from its clean run at d0cfb2a. The clock skew grew with the 50 new leaves; the clocks check passed. The scripts on the same database: ``make eco-scan-shift`` PASS (19 chains, 18,938 flops, the longest 10.0% over the mean), ``make eco-targets`` PASS (SLVT 0.53% of the top's cells, slice utilization 56.84%, widest channel 4.032 um, latency 20 cycles in all eight slices, idle power 1.89%), ``make eco-flat-timing`` and ``make eco-handoff`` PASS as above. These ran on a development build outside ``make signoff``; release 1.1 needs them in one clean run.
+
+The clean run at 7e30c76 (``runs/clean-signoff.rst``) rebuilt release 1.0's top equal, file for file, to the start of run 8, so ``make signoff`` now builds the ECO on the threads that run 8 used (patch and placement on 4, the route on 12) so that it can repeat this database; that it does has not yet been seen. A release run of the slice (``signoff run signoff/prc_slice.toml --release``) passed with the project's own rows in ``signoff/pending``, so those rows do not hold a release back.
+
 Spare cells
 -----------
 

@@ -6,7 +6,7 @@ Masvingo-PRC is the downlink beam-and-Doppler precoder of an air-to-ground base-
 
 Both levels are signed off: one clean `make signoff` from an empty build folder (commit d0cfb2a, 2 h 34 min on 15 cores, `runs/clean-signoff.rst`) gave **SIGNOFF PASS** for the slice with constraint set version 2 and **SIGNOFF PASS** for the top, and the four-state, clock gate, scan shift, flat timing, target and hand-off scripts passed in the same run. Figures below come from that run unless a row says otherwise. This is **release 1.0** (`runs/release-1.0.rst`): `signoff run --release` passed on both levels against that run's build. The RTL is frozen at 939f95a, with one change after the freeze, the stations' own reset and enable registers (`runs/rtl-freeze.rst`).
 
-**Release 1.1 is in progress and not signed off.** It adds the tracker's innovation gate (`MEAS_GATE` at 0x030, `GATE_COUNT` at 0x058, a run of outliers per track with reseeding; interface document) as an ECO on release 1.0's routed top, with release 1.0's RTL, scripts and database unchanged: `eco/` holds the RTL, model and test patches and the ECO stage (`make eco-layout`), and `signoff/prc_top_eco.toml` its sign-off. The patched bench passes all twelve runs, with coverage and mutants on the patched RTL, and the four-state run passes on the patched sources. ECO run 8 (`runs/eco-gate.rst`) on the release 1.0 rebuild from 0b65d60 added 1,512 cells (196 flops, 285 delay cells, 75 buffers that keep new loads off start nets, 50 clock leaves), removed 12, moved none, and rerouted every signal net (36,198 by its record) clean in seven router passes; threshold swaps on the routed database then fixed the last new-path misses with no wire moved. Its sign-off passed slack (setup +6.48 ps at SS, hold +4.07 ps at FF, both on start paths; new paths +28.4 ps and +15.2 ps), frozen, crossings, equivalence, electrical, clocks, power and IR, and failed routing and LVS, since the fix stage had written the database after an extraction that drops the router's patches. The swaps are now made in a session of their own, and a partial sign-off of the corrected database (`--only routing,lvs,slack,electrical,frozen,placement,goals`) passed routing, LVS, slack (same figures), electrical, frozen, placement and the ECO goals (1,512 cells added, 0 moved, 25,844 nets rerouted by sign-off's count); its two bench goals had no bench figure in a partial run. Scan shift passed on the ECO's routed netlist. Open for release 1.1: a whole sign-off run of the ECO top, flat timing, targets and hand-off on it, `signoff run --release`, and one clean `make signoff` with the ECO steps (`signoff/pending`). README figures of release 1.1 come from ECO run 8, built with the scripts of 2bbcf90.
+**Release 1.1 is in progress and not signed off.** It adds the tracker's innovation gate (`MEAS_GATE` at 0x030, `GATE_COUNT` at 0x058, a run of outliers per track with reseeding; interface document) as an ECO on release 1.0's routed top, with release 1.0's RTL, scripts and database unchanged: `eco/` holds the RTL, model and test patches and the ECO stage (`make eco-layout`), and `signoff/prc_top_eco.toml` its sign-off. The patched bench passes all twelve runs, with coverage and mutants on the patched RTL, and the four-state run passes on the patched sources. ECO run 8 (`runs/eco-gate.rst`) on the release 1.0 rebuild from 0b65d60 added 1,512 cells (196 flops, 285 delay cells, 75 buffers that keep new loads off start nets, 50 clock leaves), removed 12, moved none, and rerouted every signal net clean in seven router passes; threshold swaps on the routed database then fixed the last misses with no wire moved (6 start gates resized for hold, after flat timing had found the `meas_data[6]` input 1.3 ps short). On that development build, outside `make signoff`, the ECO's whole sign-off gave **SIGNOFF PASS** (30 checks, DRC and LVS among them): setup +6.48 ps at SS and hold +8.93 ps at FF against release 1.0's +5.43 and +11.62 ps; flat timing +6.5 ps and +3.6 ps against +5.4 and +7.3 ps; new paths +28.4 ps of setup and +15.2 ps of hold; 25,844 nets rerouted by sign-off's count; port skew 42.6 ps; IR 1.72%; 221.5 mW. Scan shift, targets, flat timing and hand-off passed on it. Open for release 1.1: one clean `make signoff` with the ECO steps and `signoff run --release` against its build (`signoff/pending`). Release 1.1 figures here come from that development build (run 8's route with the fix stage of dd15ad6); release 1.0's from the clean run at d0cfb2a.
 
 ## Targets
 
@@ -47,7 +47,7 @@ OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with read_slang, OpenROAD, Verilator,
 
 It runs the model's unit tests, checks the generated cases and sine table, runs the four-state reset check and the slice clock gate check in Icarus (each also on a bad input that must fail), runs `signoff` on the bench with coverage and mutants, applies the release 1.1 patches and runs the patched bench and the four-state run on them, takes the slice through placement with its checks, writes early slice views, synthesizes the top, and runs `signoff --early` on both levels.
 
-`make signoff` rebuilds both levels to GDS from an empty build folder and runs `signoff` on each level, the four-state and clock gate runs, the scan shift simulation (`make scan-shift`), the target scripts (`make targets`), flat timing across both levels (`make flat-timing`) and the hand-off views (`make handoff`), each step's log in `build/signoff_steps`. It took 2 h 34 min on 15 cores (commit d0cfb2a) and runs outside CI. `make top-eco` is the ECO stage on the routed top (threshold swaps only, no wire moved), read by sign-off with `-D variant=eco`. `make signoff` also applies the release 1.1 ECO to the routed top (`make eco-layout`: patch, place, route and the post-route fix), beside release 1.0's sign-off and scripts once the top is routed, and then runs the ECO's sign-off, the four-state run on the patched sources, scan shift, targets, flat timing and hand-off on the ECO's top. Those steps were added after the clean run at d0cfb2a and have not yet run in one piece.
+`make signoff` rebuilds both levels to GDS from an empty build folder and runs `signoff` on each level, the four-state and clock gate runs, the scan shift simulation (`make scan-shift`), the target scripts (`make targets`), flat timing across both levels (`make flat-timing`) and the hand-off views (`make handoff`), each step's log in `build/signoff_steps`. It took 2 h 34 min on 15 cores (commit d0cfb2a) and runs outside CI. `make top-eco` is the ECO stage on the routed top (threshold swaps only, no wire moved), read by sign-off with `-D variant=eco`. `make signoff` also applies the release 1.1 ECO to the routed top (`make eco-layout`: patch, place, route and the post-route fix), beside release 1.0's sign-off and scripts once the top is routed, and then runs the ECO's sign-off, the four-state run on the patched sources, scan shift, targets, flat timing and hand-off on the ECO's top. The ECO is built on the threads that run 8 used (patch and placement on 4, the route on 12), its sign-off runs on 12 jobs, and with `SIGNOFF_RECORD=--record` the release bars (`make eco-release`) run on the same build beside its targets and flat timing. These steps have not yet run in one piece: the run at 7e30c76 was stopped once the top was routed, equal to run 8's start (`runs/clean-signoff.rst`); by the step times measured so far the whole run takes about 5 hours.
 
 ## Hand-off views
 
@@ -81,7 +81,7 @@ It runs the model's unit tests, checks the generated cases and sine table, runs 
 
 ## Open
 
-- Release 1.1: flat timing, targets and hand-off on the ECO top (run 8), `signoff run --release` on `signoff/prc_top_eco.toml`, and one clean `make signoff` with the ECO steps in it. The ECO reroutes every signal net, so the start's own paths moved: setup +6.48 ps against +5.43 ps, hold at FF +4.07 ps against +11.62 ps in release 1.0 (`runs/eco-gate.rst`).
+- Release 1.1: one clean `make signoff` with the ECO steps, and `signoff run --release` on `signoff/prc_top_eco.toml` against its build. The ECO reroutes every signal net, so the start's own paths moved: hold at FF +8.93 ps against +11.62 ps in release 1.0, and the least flat hold +3.6 ps at an input (`runs/eco-gate.rst`).
 
 - The ECO stage (`make top-eco`, threshold swaps only) ran once on a routed top (155622c) and found nothing to swap; no swap has been signed off.
 - The top's own logic is 1.9 times its 15,000-cell plan, within the 30,000 ceiling.
