@@ -6,7 +6,7 @@ Masvingo-PRC is the downlink beam-and-Doppler precoder of an air-to-ground base-
 
 Both levels are signed off: one clean `make signoff` from an empty build folder (commit d0cfb2a, 2 h 34 min on 15 cores, `runs/clean-signoff.rst`) gave **SIGNOFF PASS** for the slice with constraint set version 2 and **SIGNOFF PASS** for the top, and the four-state, clock gate, scan shift, flat timing, target and hand-off scripts passed in the same run. Figures below come from that run unless a row says otherwise. This is **release 1.0** (`runs/release-1.0.rst`): `signoff run --release` passed on both levels against that run's build. The RTL is frozen at 939f95a, with one change after the freeze, the stations' own reset and enable registers (`runs/rtl-freeze.rst`).
 
-**Release 1.1 is in progress and not signed off.** It adds the tracker's innovation gate (`MEAS_GATE` at 0x030, `GATE_COUNT` at 0x058, a run of outliers per track with reseeding; interface document) as an ECO on release 1.0's routed top, with release 1.0's RTL, scripts and database unchanged: `eco/` holds the RTL, model and test patches and the ECO stage (`make eco-layout`), and `signoff/prc_top_eco.toml` its sign-off. The patched bench passes all twelve runs, with coverage and mutants on the patched RTL, and the four-state run passes on the patched sources. ECO run 8 (`runs/eco-gate.rst`) on the release 1.0 rebuild from 0b65d60 added 1,512 cells (196 flops, 285 delay cells, 75 buffers that keep new loads off start nets, 50 clock leaves), removed 12, moved none, and rerouted every signal net clean in seven router passes; threshold swaps on the routed database then fixed the last misses with no wire moved (6 start gates resized for hold, after flat timing had found the `meas_data[6]` input 1.3 ps short). On that development build, outside `make signoff`, the ECO's whole sign-off gave **SIGNOFF PASS** (30 checks, DRC and LVS among them): setup +6.48 ps at SS and hold +8.93 ps at FF against release 1.0's +5.43 and +11.62 ps; flat timing +6.5 ps and +3.6 ps against +5.4 and +7.3 ps; new paths +28.4 ps of setup and +15.2 ps of hold; 25,844 nets rerouted by sign-off's count; port skew 42.6 ps; IR 1.72%; 221.5 mW. Scan shift, targets, flat timing and hand-off passed on it. Open for release 1.1: one clean `make signoff` with the ECO steps and `signoff run --release` against its build (`signoff/pending`). Release 1.1 figures here come from that development build (run 8's route with the fix stage of dd15ad6); release 1.0's from the clean run at d0cfb2a.
+**Release 1.1 is in progress and not signed off.** It adds the tracker's innovation gate (`MEAS_GATE` at 0x030, `GATE_COUNT` at 0x058, a run of outliers per track with reseeding; interface document) as an ECO on release 1.0's routed top, with release 1.0's RTL, scripts and database unchanged: `eco/` holds the RTL, model and test patches and the ECO stage (`make eco-layout`), and `signoff/prc_top_eco.toml` its sign-off. The patched bench passes all twelve runs, with coverage and mutants on the patched RTL, and the four-state run passes on the patched sources. ECO run 8 (`runs/eco-gate.rst`) on the release 1.0 rebuild from 0b65d60 added 1,512 cells (196 flops, 285 delay cells, 75 buffers that keep new loads off start nets, 50 clock leaves), removed 12, moved none, and rerouted every signal net clean in seven router passes; threshold swaps on the routed database then fixed the last misses with no wire moved (6 start gates resized for hold, after flat timing had found the `meas_data[6]` input 1.3 ps short). On that development build, outside `make signoff`, the ECO's whole sign-off gave **SIGNOFF PASS** (30 checks, DRC and LVS among them): setup +6.48 ps at SS and hold +8.93 ps at FF against release 1.0's +5.43 and +11.62 ps; flat timing +6.5 ps and +3.6 ps against +5.4 and +7.3 ps; new paths +28.4 ps of setup and +15.2 ps of hold; 25,844 nets rerouted by sign-off's count; port skew 42.6 ps; IR 1.72%; 221.5 mW. Scan shift, targets, flat timing and hand-off passed on it, and so did the release bars (`--release`, 31 checks) on the same build. Open for release 1.1: one clean `make signoff` with the ECO steps and `signoff run --release` against its build (`signoff/pending`). Release 1.1 figures here come from that development build (run 8's route with the fix stage of dd15ad6); release 1.0's from the clean run at d0cfb2a.
 
 ## Targets
 
