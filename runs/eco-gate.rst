@@ -219,7 +219,7 @@ nets rerouted (sign-off)       -               25,844          36,800
 
 Release 1.0's figures are from its clean run at d0cfb2a. The clock skew grew with the 50 new leaves; the clocks check passed. The scripts on the same database: ``make eco-scan-shift`` PASS (19 chains, 18,938 flops, the longest 10.0% over the mean), ``make eco-targets`` PASS (SLVT 0.53% of the top's cells, slice utilization 56.84%, widest channel 4.032 um, latency 20 cycles in all eight slices, idle power 1.89%), ``make eco-flat-timing`` and ``make eco-handoff`` PASS as above. These ran on a development build outside ``make signoff``; release 1.1 needs them in one clean run.
 
-The clean run at 7e30c76 (``runs/clean-signoff.rst``) rebuilt release 1.0's top equal, file for file, to the start of run 8, so ``make signoff`` now builds the ECO on the threads that run 8 used (patch and placement on 4, the route on 12) so that it can repeat this database; that it does has not yet been seen. With that run's figures written to ``runs/signoff.csv`` (``--record``, not committed, since the file holds the clean runs' figures), the release bars on the same build (``--release``, 14 jobs, 51 minutes) passed too::
+The clean run at 7e30c76 (``runs/clean-signoff.rst``) rebuilt release 1.0's top equal, file for file, to the start of run 8, so ``make signoff`` now builds the ECO on the threads that run 8 used (patch and placement on 4, the route on 12) so that it can repeat this database; that it does has not yet been seen. With that run's figures written to ``runs/signoff.csv`` (``--record``, not committed, since the file holds the clean runs' figures), the release bars on the same build (``--release``, 14 jobs, 42 minutes) passed too::
 
     SIGNOFF PASS prc_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
 
