@@ -41,7 +41,7 @@ apb_psel ... apb_pwdata (in)                    apb_clk    2,500       0        
 apb_prdata, apb_pready, apb_pslverr (out)       apb_clk    2,500       0           func, flow
 scan_in (in)                                    core_clk   100         0           func, flow
 scan_out (out)                                  core_clk   100         0           func, flow
-scan_en, test_mode (in)                         core_clk   405         0           flow
+scan_en, test_mode (in)                         core_clk   100         0           flow
 every port but clocks and resets                as above   3,000       0           shift
 ==============================================  =========  ==========  ==========  ================
 

@@ -64,7 +64,7 @@ Beam input
 
 A subcarrier is captured at a rising edge of ``core_clk`` with ``beam_valid`` high. We call that edge the capture edge. ``beam_sym_start``, ``beam_slot_start`` and ``beam_data`` are read only with ``beam_valid``. Accepted subcarriers must be at least eight edges apart. A subcarrier presented one to seven edges after the last accepted one is dropped, produces no output, changes no marker state, and counts in ``OVERRUN_COUNT``. A subcarrier presented while the core is in reset is ignored and not counted.
 
-The subcarrier index counts accepted subcarriers within a symbol, and is 0 after a core reset. It is 0 for a subcarrier with ``beam_sym_start`` (or ``beam_slot_start``) and rises by one for each following subcarrier, stopping at 4095. Its subband is the index shifted right by ``CFG.sb_shift``, limited to 31.
+The subcarrier index counts accepted subcarriers within a symbol, and is 0 after a core reset. The first subcarrier after a core reset has index 0, with or without a marker. It is 0 for a subcarrier with ``beam_sym_start`` (or ``beam_slot_start``) and rises by one for each following subcarrier, stopping at 4095. Its subband is the index shifted right by ``CFG.sb_shift``, limited to 31.
 
 Antenna output
 ~~~~~~~~~~~~~~
@@ -153,17 +153,17 @@ A seed of an invalid track also sets the run to 0. The propagation at a slot tic
 
 The gate is taken with the gains, at the transfer. A measurement transferred before the write to ``COMMIT`` uses the old gate and gains, and one transferred after ``COMMIT`` bit 0 reads 0 again uses the new ones. One transferred in between may use either, but its gate and gains always come from the same commit. With ``MEAS_GATE`` at 0 the block behaves exactly as release 1.0 at every port, except that 0x030 and 0x058 are defined registers.
 
-Measurements for one track are applied in the order of transfer. A measurement transferred 16 or more edges before a slot tick is applied before that tick's propagation; one transferred after the tick is applied after the prediction; between, the order is free. ``meas_ready`` is low while the tracker works on a measurement (at most 12 cycles) and during the propagation and prediction after a tick (at most 400 cycles).
+Measurements for one track are applied in the order of transfer. A measurement transferred 16 or more edges before a slot tick is applied before that tick's propagation; one transferred after the tick is applied after the prediction; between, the order is free. ``meas_ready`` is low while the tracker works on a measurement (at most 12 cycles) and during the propagation and prediction after a tick (at most 400 cycles). It is also low for one cycle when the core takes a commit, which can add one cycle to either figure.
 
 Slot timing and bank flips
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An internal slot timer keeps the slot rhythm with or without beam traffic. Its count is 0 at the edge where it restarts (and at the third edge after a core reset is released) and rises by one at every edge after that. A slot tick happens:
+An internal slot timer keeps the slot rhythm with or without beam traffic. It restarts at every slot tick, at every accepted subcarrier with ``beam_slot_start``, and at the second edge after a core reset is released (the input stage leaves reset at the third). A slot tick happens:
 
-- at the capture edge of a subcarrier with ``beam_slot_start``, if the count is at least ``SLOT_CYCLES / 2`` (rounded down). The count restarts at 0 either way, so a marker that comes soon after a timer tick only realigns the timer.
-- at the edge where the count would reach ``SLOT_CYCLES`` with no marker, so timer ticks are exactly ``SLOT_CYCLES`` edges apart, but no earlier than eight edges after the last capture edge. The count then restarts at 0.
+- at the capture edge of a subcarrier with ``beam_slot_start`` that comes more than ``SLOT_CYCLES / 2`` (rounded down) edges after the last restart. A marker that comes earlier only realigns the timer. It sets the symbol index and the subcarrier index to 0 and changes nothing else.
+- otherwise at the first edge that is at least ``SLOT_CYCLES`` edges after the last restart and at least eight edges after the capture edge of the last accepted subcarrier. Timer ticks are thus exactly ``SLOT_CYCLES`` edges apart unless a subcarrier was accepted in the seven edges before, and a ``SLOT_CYCLES`` committed below the edges already counted makes the timer tick as soon as the core takes it.
 
-A marker that comes while the count is below half a slot sets the symbol index and the subcarrier index to 0 and changes nothing else.
+For example, with ``SLOT_CYCLES`` at 10,170 and a restart at edge R, a marker at R + 5,085 only realigns the timer and one at R + 5,086 ticks. After a core reset released between edges 0 and 1, the first timer tick comes at edge 10,172 if no subcarrier was accepted in the seven edges before it. A dropped subcarrier never holds a tick off.
 
 A tick at edge E applies to subcarriers captured at E and later. At each tick, in this order: every ``base_b`` advances; if the idle set is complete it becomes the active set (the flip) and ``FLIP_COUNT`` counts it; the propagation and prediction run; and a pass starts to fill the idle set for the coming slot. A pass still running at a tick is abandoned, its set stays incomplete, and ``LATE_COUNT`` counts it. A set is the idle weight bank in every slice with the eight Doppler steps that belong to it, so the angle and the Doppler of one beam always come from the same prediction.
 
@@ -205,7 +205,7 @@ The core status registers from 0x040 to 0x058 are snapshots that the core sends 
 Commit
 ~~~~~~
 
-A write of 1 to ``COMMIT`` bit 0 starts a commit, and ``COMMIT`` bit 0 (also ``STATUS`` bit 0) reads 1 from the next transfer on, until the core has taken the values and the handshake has returned to idle, at most 40 ``apb_clk`` cycles later. Then ``TRACK_CLEAR0`` and ``TRACK_CLEAR1`` return to 0. The core applies the track clears between two tracker operations. A commit that completes 16 or more ``core_clk`` cycles before a slot tick is used by that tick's pass, and a clear by the next measurement.
+A write of 1 to ``COMMIT`` bit 0 starts a commit, and ``COMMIT`` bit 0 (also ``STATUS`` bit 0) reads 1 from the next transfer on, until the core has taken the values and the handshake has returned to idle, at most 40 ``apb_clk`` cycles later. Then ``TRACK_CLEAR0`` and ``TRACK_CLEAR1`` return to 0. They also return to 0 when a core reset ends the commit. The core applies the track clears between two tracker operations. A measurement that waits for the prediction after a tick may be applied before or after a clear that the core takes meanwhile, whenever it was transferred. A commit that completes 16 or more ``core_clk`` cycles before a slot tick is used by that tick's pass, and a clear by the next measurement.
 
 These requests meet on one resource, with the outcome given:
 
@@ -230,7 +230,7 @@ apb_rst_n      8 apb_clk cycles            shadows and APB status copies return 
 
 A core reset alone leaves the APB registers as they were, and ``STATUS`` bit 1 reads 1 within 4 ``apb_clk`` cycles of its assertion, until 4 ``apb_clk`` cycles after the core leaves reset. An APB reset alone leaves the core running with its committed configuration.
 
-While ``core_rst_n`` is low, and until the third rising edge of ``core_clk`` after it rises, no subcarrier is accepted and ``meas_ready`` is low (it falls asynchronously with the reset). A subcarrier presented at that third edge is accepted and processed normally. The slices take their reset through a pipeline, so a word due at one of the first three edges after ``core_rst_n`` falls may still appear. From the fourth edge on, ``ant_valid`` is low and ``ant_data`` reads 0 until the first word of a subcarrier accepted after the reset. ``apb_pready`` is low while ``apb_rst_n`` is low and until the second rising edge of ``apb_clk`` after it rises. A transfer whose access phase waits there completes when ``apb_pready`` rises.
+While ``core_rst_n`` is low, and until the third rising edge of ``core_clk`` after it rises, no subcarrier is accepted and ``meas_ready`` is low (it falls asynchronously with the reset). ``meas_ready`` rises after that third edge, so a measurement transfers at the fourth edge at the earliest. A subcarrier presented at that third edge is accepted and processed normally. The slices take their reset through a pipeline, so a word due at one of the first three edges after ``core_rst_n`` falls may still appear. At those edges ``ant_data`` may also change while ``ant_valid`` is low. From the fourth edge on, ``ant_valid`` is low and ``ant_data`` reads 0 until the first word of a subcarrier accepted after the reset. ``apb_pready`` is low while ``apb_rst_n`` is low and until the second rising edge of ``apb_clk`` after it rises, so a transfer completes at the third edge at the earliest. A transfer whose access phase waits there completes when ``apb_pready`` rises.
 
 Slice ports
 -----------

@@ -20,7 +20,7 @@ Figures come from the runs listed in `runs/README.rst`; "clean run" is the `make
 | Top's own cells (synthesis) | plan 15,000, ceiling 30,000 | 28,660 (1.9 times the plan) | clean run |
 | Slice setup and hold, SS and FF, both modes | no violation | setup +15.9 ps, hold +13.2 ps | clean run, SIGNOFF PASS |
 | Top setup and hold | no violation | setup +5.43 ps (SS), hold +11.62 ps (FF), both modes | clean run, SIGNOFF PASS |
-| Release 1.1 ECO top, setup and hold | no violation; new paths at least 20 ps of setup (SS) and 10 ps of hold (FF) | setup +6.48 ps (SS), hold +4.07 ps (FF), both on start paths; new paths +28.4 ps and +15.2 ps | ECO run 8, `make eco-signoff` (slack passed; the run failed routing and LVS, see above) |
+| Release 1.1 ECO top, setup and hold | no violation; new paths at least 20 ps of setup (SS) and 10 ps of hold (FF) | setup +6.48 ps (SS), hold +8.93 ps (FF), both on start paths; new paths +28.4 ps and +15.2 ps | ECO run 8 with the fix stage's hold step (development build), whole sign-off SIGNOFF PASS |
 | Release 1.1 ECO figures | cells moved 0, cells added at most 1,600, nets rerouted at most 36,800 (own goals) | 0 moved, 1,512 added, 12 removed, 36,198 rerouted by the record | ECO run 8 |
 | Flat setup and hold across both levels | no violation, every slice port group in all eight instances | setup +5.4 ps (SS), hold +7.3 ps (FF), both modes; per instance in `runs/flat/after_flat_summary.txt` | clean run, `runs/flat-timing-after.rst` |
 | Clock slew at the top | at most 60 ps at TT | 42.1 ps | clean run |
