@@ -68,7 +68,7 @@
       "+test=tracks +cases=build/eco/src/tests/cases",
       "+test=reset_core +cases=build/eco/src/tests/cases",
       "+test=reset_apb +cases=build/eco/src/tests/cases",
-      "+test=reset_both +cases=build/eco/src/tests/cases",
+      "+test=reset_both_apb_first +cases=build/eco/src/tests/cases",
       "+test=gate +cases=build/eco/src/tests/cases"
     ]
   },

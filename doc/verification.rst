@@ -10,7 +10,7 @@ Stimulus and expected files
 
 Both are text, one event a line, ordered by edge. Numbers are hexadecimal without a prefix, except edges and lengths, which are decimal. A line that starts with ``#`` is a comment. Edge n is the n-th rising edge of ``core_clk``, counting the first edge after time 0 as edge 0.
 
-At time 0 both resets are asserted. ``core_rst_n`` rises between edges 39 and 40, so the first subcarrier can be captured at edge 42. ``apb_rst_n`` rises 5 ns after ``core_rst_n``.
+At time 0 both resets are asserted. ``core_rst_n`` rises between edges 39 and 40, so the first subcarrier can be captured at edge 42. ``apb_rst_n`` rises 5 ns after ``core_rst_n``. ``apb_clk`` first rises at 2.5 ns, so a transfer can be placed at a given ``apb_clk`` edge.
 
 ==========================================  ===============================================================
 Line                                        Meaning
@@ -52,13 +52,14 @@ reset_both       both resets together, at their minimum lengths, from a running 
 Release 1.1 bench
 ~~~~~~~~~~~~~~~~~
 
-The ECO's bench is the same testbench on the patched sources (``make eco-src`` writes them into ``build/eco/src``, ``designs/prc_top_eco.json`` runs them). The bench allows twelve runs, so ``after_reset`` and ``apb`` play as one run, ``after_reset_apb``: after the release 1.0 ``after_reset`` case, a core reset of 39 cycles and an APB reset of 8 cycles repeat the first reset, and the ``apb`` case follows 700 edges later. Its probes of undefined addresses moved from 0x030 and 0x058, which release 1.1 defines, to 0x034 and 0x05C. The other ten cases are those of release 1.0, byte for byte.
+The ECO's bench is the same testbench on the patched sources (``make eco-src`` writes them into ``build/eco/src``, ``designs/prc_top_eco.json`` runs them). The bench allows twelve runs, so ``after_reset`` and ``apb`` play as one run, ``after_reset_apb``: after the release 1.0 ``after_reset`` case, a core reset of 39 cycles and an APB reset of 8 cycles repeat the first reset, and the ``apb`` case follows 700 edges later. Its probes of undefined addresses moved from 0x030 and 0x058, which release 1.1 defines, to 0x034 and 0x05C. Likewise ``reset_both`` and a new case of APB resets that end first play as one run, ``reset_both_apb_first``, behind the same repeated reset. The other nine cases are those of release 1.0, byte for byte.
 
-===============  ===============================================================================
-Run              What it shows
-===============  ===============================================================================
-gate             the innovation gate: each gate alone and both at \|e\| equal to the gate (applied) and one above (rejected), on both signs; ea of -32768; a rejection then an update from the state it left; three outliers, an inlier and three more (no reseed); four in a row (reseed); a track drifting out of the gate and reacquired; the run kept across a tick and restarted by a clear; seeds with the gate set; gate and gains committed while measurements flow, checked outside the window; ``MEAS_GATE`` read back and written during a pending commit; ``GATE_COUNT`` after a core reset. Each key measurement must change some antenna word, and ``GATE_COUNT``, ``MEAS_COUNT`` and ``TRACK_VALID`` are read against hand-computed values.
-===============  ===============================================================================
+====================  ==========================================================================
+Run                   What it shows
+====================  ==========================================================================
+reset_both_apb_first  after the release 1.0 ``reset_both`` case, eight pairs of resets in which the APB reset of 8 to 10 cycles ends while the core stays in reset, four with each reset asserted first. The first transfer after the APB reset is a ``STATUS`` read or a ``COMMIT`` write set up at the first ``apb_clk`` edge with ``apb_pready`` high, a ``COMMIT`` write that waits through the release, or a ``STATUS`` read that waits the same way followed by a ``COMMIT`` write. ``STATUS`` must read 2, the commit must be refused with ``apb_pslverr`` and none left pending, and ``MEAS_COUNT`` and ``TRACK_VALID1`` read 0. After each core reset a subcarrier, a measurement and a commit go through, and after the last pair a committed configuration flips.
+gate                  the innovation gate: each gate alone and both at \|e\| equal to the gate (applied) and one above (rejected), on both signs; ea of -32768; a rejection then an update from the state it left; three outliers, an inlier and three more (no reseed); four in a row (reseed); a track drifting out of the gate and reacquired; the run kept across a tick and restarted by a clear; seeds with the gate set; gate and gains committed while measurements flow, checked outside the window; ``MEAS_GATE`` read back and written during a pending commit; ``GATE_COUNT`` after a core reset. Each key measurement must change some antenna word, and ``GATE_COUNT``, ``MEAS_COUNT`` and ``TRACK_VALID`` are read against hand-computed values.
+====================  ==========================================================================
 
 Not tested: the 16-bit wrap of each ``GATE_COUNT`` field, which takes 65,536 rejections. The counts reach 35 rejections and 3 reseeds.
 

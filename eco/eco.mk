@@ -5,7 +5,7 @@
 
 ECO_WORK     = $(CURDIR)/build/eco
 ECO_SRC      = $(ECO_WORK)/src
-ECO_PATCHES  = eco/rtl.patch eco/model.patch eco/tests.patch
+ECO_PATCHES  = eco/rtl.patch eco/model.patch eco/tests.patch eco/rtl_apb_reset.patch eco/model_apb_reset.patch eco/tests_apb_reset.patch
 ECO_VARIANT  = gate
 ECO_BASE     = $(PRC_TOP_RESULTS)
 ECO_RESULTS  = $(PRC_TOP_WORK)/results/asap7/prc_top/$(ECO_VARIANT)
