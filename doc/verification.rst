@@ -94,9 +94,9 @@ Flat timing
 
 ``make flat-timing`` times both levels as one netlist in OpenSTA. It reads the top's and the slice's final netlists from their sign-off runs, links the eight slice instances, and reads each level's extracted SPEF, the slice's once per instance with its path. Each mode and corner (functional and shift, SS and FF) runs in a session of its own, with the top's SDC read after ``::clock_tree_built`` is set, so the port budgets count from the mean register arrival as at sign-off. The shift mode reads run-time copies of the kit's sequential views without the clock gates' ``when`` condition on GCLK, which OpenSTA cannot resolve once SE is held at 1.
 
-For each instance and each slice port group it also splits the worst path at the slice pin, counted from that instance's mean register arrival as the slice's budgets count: an input's arrival at the slice's first cells behind the pin, and the time an output's driver leaves the top before the next edge. These figures set version 2 of the slice constraint set, and the final run shows whether every instance keeps its margin.
+For each instance and each slice port group it also splits the worst path at the slice pin, counted from that instance's mean register arrival as the slice's budgets count: an input's arrival at the slice's first cells behind the pin, and the time an output's driver leaves the top before the next edge. These figures set version 2 of the slice constraint set. With ``FLAT_BUDGETS=1``, which the ECO's flat timing sets, the summary also holds them to that set in every instance, mode and corner: it reads each port's budget from the slice SDC in a short sta session of its own, and fails where an input's latest arrival is over its maximum, an output's latest figure less the 27 ps setup uncertainty is over its maximum, or any earliest figure lies less than 10 ps above its minimum. Release 1.0's flat timing runs without it, since its top misses the scan output minimum (``runs/flat-timing-after.rst``).
 
-For each instance and each slice port group (``rst_n``, ``clk_en``, ``bcast_*``, ``wgt_*``, ``cfg_shift*``, ``scan_in*``, ``ant_*``, ``scan_out*``) it records the worst setup and hold slack of the paths through those pins, and for the top and each slice the clock arrival at the registers. The summary fails on a violation, an unconstrained endpoint, more than five loaded drivers without parasitics, or a session whose output is missing a section. ``make flat-timing-negative`` gives it a missing SPEF, a slice that does not link and a cut output, and each must fail.
+For each instance and each slice port group (``rst_n``, ``clk_en``, ``bcast_*``, ``wgt_*``, ``cfg_shift*``, ``scan_in*``, ``ant_*``, ``scan_out*``) it records the worst setup and hold slack of the paths through those pins, and for the top and each slice the clock arrival at the registers. The summary fails on a violation, an unconstrained endpoint, more than five loaded drivers without parasitics, or a session whose output is missing a section. ``make flat-timing-negative`` gives it a missing SPEF, a slice that does not link, a cut output and a scan output minimum raised to 100 ps, and each must fail.
 
 Targets the command does not measure
 ------------------------------------

@@ -18,7 +18,7 @@ ECO_HASH     = sha256sum $(1) | sha256sum | cut -c1-64
 
 ECO_RTL_FILES = $(addprefix $(CURDIR)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/prc_top_eco.json'))['files']))"))
 
-.PHONY: eco-src eco-synth eco-patch eco-layout eco-place eco-route eco-fix eco eco-signoff eco-bench
+.PHONY: eco-src eco-synth eco-patch eco-layout eco-scan-out-start eco-place eco-route eco-fix eco eco-signoff eco-bench
 
 # patched copy of the sources, with the model's tests and the cases checked
 eco-src:
@@ -78,6 +78,12 @@ ECO_FIX_SETUP        ?= 25
 ECO_FIX_HOLD         ?= 15
 ECO_FIX_ALL_SETUP    ?= 3
 ECO_FIX_ALL_HOLD     ?= 10
+# The slice's scan output links get delay cells until the top's part of each
+# is at least ECO_SCAN_OUT_TARGET ps at both corners, 15 ps above the 0 ps
+# that the slice budget's minimum needs, for what routing changes.
+ECO_SCAN_OUT_TARGET  ?= 15
+ECO_SCAN_OUT_CELL    ?= HB2xp67_ASAP7_75t_L
+ECO_SCAN_OUT_FIX     ?= 5
 
 # Patch and placement on ECO_PLACE_CORES threads and the route on
 # PRC_TOP_CORES, as ECO run 8 was built (4 and 12), so that a rebuild
@@ -85,15 +91,23 @@ ECO_FIX_ALL_HOLD     ?= 10
 ECO_PLACE_CORES ?= 4
 eco-layout:
 	$(MAKE) eco-patch PRC_TOP_CORES=$(ECO_PLACE_CORES)
+	$(MAKE) eco-scan-out-start PRC_TOP_CORES=$(ECO_PLACE_CORES)
 	$(MAKE) eco-place PRC_TOP_CORES=$(ECO_PLACE_CORES)
+
+# the slice scan output links on the routed start, for the place stage
+eco-scan-out-start:
+	mkdir -p $(ECO_WORK)
+	ECO_DIR=$(CURDIR)/eco ECO_WORK=$(ECO_WORK) \
+	  $(PRC_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/scan_out_start.tcl RUN_LOG_NAME_STEM=7_eco_scan_out_start
 	$(MAKE) eco-route
 
 # placement, clock, scan and repair of the patch, from the patch script
 eco-place:
 	mkdir -p $(ECO_RESULTS)
-	ECO_DIR=$(CURDIR)/eco ECO_PATCH=$(ECO_WORK)/patch.tcl ECO_RESULTS=$(ECO_RESULTS) \
+	ECO_DIR=$(CURDIR)/eco ECO_PATCH=$(ECO_WORK)/patch.tcl ECO_RESULTS=$(ECO_RESULTS) ECO_WORK=$(ECO_WORK) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_BOX=$(ECO_BOX) \
 	  ECO_MAX_DISPLACEMENT="$(ECO_MAX_DISPLACEMENT)" ECO_PARASITICS=$(ECO_PARASITICS) ECO_BIN_CAP=$(ECO_BIN_CAP) ECO_ISOLATE_CELL=$(ECO_ISOLATE_CELL) \
+	  ECO_SCAN_OUT_TARGET=$(ECO_SCAN_OUT_TARGET) ECO_SCAN_OUT_CELL=$(ECO_SCAN_OUT_CELL) \
 	  $(PRC_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=7_eco
 
 # routing, from the place stage's database
@@ -106,7 +120,7 @@ eco-route:
 # and GDS of the variant
 eco-fix:
 	ECO_DIR=$(CURDIR)/eco ECO_RESULTS=$(ECO_RESULTS) ECO_VARIANT=$(ECO_VARIANT) ECO_FIX_SETUP=$(ECO_FIX_SETUP) \
-	  ECO_FIX_HOLD=$(ECO_FIX_HOLD) ECO_FIX_ALL_SETUP=$(ECO_FIX_ALL_SETUP) ECO_FIX_ALL_HOLD=$(ECO_FIX_ALL_HOLD) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_MAX_DISPLACEMENT="$(ECO_MAX_DISPLACEMENT)" \
+	  ECO_FIX_HOLD=$(ECO_FIX_HOLD) ECO_FIX_ALL_SETUP=$(ECO_FIX_ALL_SETUP) ECO_FIX_ALL_HOLD=$(ECO_FIX_ALL_HOLD) ECO_SCAN_OUT_FIX=$(ECO_SCAN_OUT_FIX) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_MAX_DISPLACEMENT="$(ECO_MAX_DISPLACEMENT)" \
 	  $(PRC_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco_fix.tcl RUN_LOG_NAME_STEM=7_eco_fix
 	ECO_DIR=$(CURDIR)/eco ECO_RESULTS=$(ECO_RESULTS) ECO_VARIANT=$(ECO_VARIANT) \
 	  $(PRC_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco_fix_apply.tcl RUN_LOG_NAME_STEM=7_eco_fix_apply
@@ -150,7 +164,7 @@ eco-scan-shift:
 	$(MAKE) scan-shift SCAN_TOP_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_WORK=$(CURDIR)/build/scan_shift_eco
 
 eco-flat-timing:
-	$(MAKE) flat-timing FLAT_TOP_RUN=$(ECO_SIGNOFF_RUN) FLAT_WORK=build/flat_eco
+	$(MAKE) flat-timing FLAT_TOP_RUN=$(ECO_SIGNOFF_RUN) FLAT_WORK=build/flat_eco FLAT_BUDGETS=1
 
 # The patched design's bench runs each test with cases=cases.log, which
 # the bench's log names carry.

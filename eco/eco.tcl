@@ -89,6 +89,10 @@ prc::eco::protect_start $start_places 0
 prc::eco::adopt_repair $start_places
 prc::eco::repair_new_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_CELL) $::env(ECO_PARASITICS)
 prc::eco::adopt_repair $start_places
+
+# slice scan output links
+prc::eco::delay_scan_out_links $::env(ECO_SCAN_OUT_TARGET) $::env(ECO_SCAN_OUT_CELL) $::env(ECO_PARASITICS) \
+  $::env(ECO_WORK)/scan_out_start.txt
 prc::eco::legalize
 global_route -end_incremental
 estimate_parasitics -$::env(ECO_PARASITICS)

@@ -236,6 +236,39 @@ for {set round 1} {$round <= 6} {incr round} {
   if {$count == 0} break
 }
 
+# Slice scan output links: the link's delay cells go one step slower where
+# the top's part of the path came out under ECO_SCAN_OUT_FIX ps at either
+# corner after routing.
+set scan_out_fix $::env(ECO_SCAN_OUT_FIX)
+for {set round 1} {$round <= 3} {incr round} {
+  set figures [prc::eco::scan_out_figures]
+  prc::eco::report_scan_out $figures "routed, round $round,"
+  set count 0
+  dict for {name corners} $figures {
+    set low 1e9
+    dict for {corner entry} $corners {
+      set low [expr {min($low, [lindex $entry 0])}]
+    }
+    if {$low >= $scan_out_fix} continue
+    set paths [find_timing_paths -through [prc::eco::pins_of [list $name]] -path_delay min -corner fast -group_path_count 1]
+    dict for {cell_name cell} [prc::eco::path_cells $paths 0 $slowed] {
+      if {![string match eco_scan_out_* $cell_name]} continue
+      lassign $cell db_inst sta_inst
+      set before [$db_inst getMaster]
+      set after [prc::eco::vt_step $before slower]
+      if {$after eq ""} continue
+      prc::eco::swap $sta_inst $after
+      if {[prc::eco::setup_through $sta_inst] < $setup_margin} {
+        prc::eco::swap $sta_inst $before
+        continue
+      }
+      dict set slowed $cell_name [list [$before getName] [$after getName]]
+      incr count
+    }
+  }
+  if {$count == 0} break
+}
+
 set worst_hold [get_property [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0] slack]
 utl::info FLW 1069 [format "eco fix: %d start gates one threshold faster, %d slower; worst hold of all paths %.1f ps (fast)" \
   [dict size $start_faster] [dict size $start_slower] $worst_hold]

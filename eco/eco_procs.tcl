@@ -1039,3 +1039,154 @@ proc prc::eco::save_state {start_places start_chains path} {
   puts $out [list set start_chains $start_chains]
   close $out
 }
+
+# Slice scan output links
+# The slice budget counts the top's part of a scan output's path from the
+# slice's mean register arrival: that mean less the time until which the
+# spine flop needs the slice pin held. Its minimum of -10 ps needs the
+# figure at 0 ps or more in every instance and at both corners. Here the
+# figure is read through the slice view at one corner. The mean is the clock
+# pin's arrival, midway between early and late, and the view's late
+# register arrival taken back to nominal through its 5% derate.
+proc prc::eco::slice_insertion {corner} {
+  set path $::env(SLICE_VIEWS)/prc_slice_${corner}_clock.txt
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  if {![regexp {register_mean_late_ps ([0-9.]+)} $text -> late]} {
+    utl::error FLW 1081 "eco: no register_mean_late_ps in $path"
+  }
+  return [expr {$late / 1.05}]
+}
+
+proc prc::eco::scan_out_pins {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "prc_slice"} continue
+    foreach iterm [$inst getITerms] {
+      if {[string match scan_out* [[$iterm getMTerm] getName]]} {
+        lappend names "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $names] != 16} {
+    utl::error FLW 1082 "eco: [llength $names] slice scan outputs, not 16"
+  }
+  return [pins_of [lsort $names]]
+}
+
+# Clock arrival at a pin at one corner, midway between early and late, in ps
+proc prc::eco::clock_arrival {pin corner} {
+  set values {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set timing_path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$timing_path tag] -> path_corner clock mark]} continue
+      if {$path_corner eq $corner && $mark eq "^"} {
+        lappend values [expr {[$timing_path arrival] * 1e12}]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $values]} {
+    utl::error FLW 1084 "eco: no clock arrival at [get_full_name $pin] at $corner"
+  }
+  return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+}
+
+# {figure endpoint} of one scan output at one corner, in ps
+proc prc::eco::scan_out_figure {pin corner insertion} {
+  set ends [find_timing_paths -through $pin -path_delay min -corner $corner -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    utl::error FLW 1083 "eco: no hold path through [get_full_name $pin] at $corner"
+  }
+  set end [lindex $ends 0]
+  set first [lindex [get_property $end points] 0]
+  if {[get_full_name [get_property $first pin]] ne [get_full_name $pin]} {
+    utl::error FLW 1087 "eco: hold path through [get_full_name $pin] at $corner does not start there"
+  }
+  set slice [get_full_name [get_cells -of_objects $pin]]
+  set mean [expr {[clock_arrival [pins_of [list $slice/core_clk]] $corner] + $insertion}]
+  set required [expr {[get_property $first arrival] - [get_property $end slack]}]
+  return [list [expr {$mean - $required}] [get_property $end endpoint]]
+}
+
+proc prc::eco::scan_out_figures {} {
+  set figures {}
+  foreach corner {slow fast} {
+    set insertion [slice_insertion $corner]
+    foreach pin [scan_out_pins] {
+      lassign [scan_out_figure $pin $corner $insertion] figure endpoint
+      dict set figures [get_full_name $pin] $corner [list $figure $endpoint]
+    }
+  }
+  return $figures
+}
+
+proc prc::eco::report_scan_out {figures label} {
+  dict for {name corners} $figures {
+    set line {}
+    dict for {corner entry} $corners {
+      lappend line [format "%s %.1f" $corner [lindex $entry 0]]
+    }
+    utl::info FLW 1085 "eco: $label scan output $name to [get_full_name [lindex [dict get $corners fast] 1]]: [join $line {, }] ps"
+  }
+}
+
+# Delay cells in front of the spine flop of each link short of the target on
+# the routed start, one a round at each such link, until the placement
+# estimate has risen by the shortfall at both corners or eight rounds are
+# done. The estimate reads these links up to 70 ps off the routed figures,
+# but the cells' own delay well, so only its rise is used.
+proc prc::eco::delay_scan_out_links {target cell parasitics start_file} {
+  variable cells
+  set stream [open $start_file]
+  set needed {}
+  foreach line [split [string trim [read $stream]] \n] {
+    lassign $line name corner figure
+    dict set needed $name $corner [expr {$target - $figure}]
+  }
+  close $stream
+  if {[dict size $needed] != 16} {
+    utl::error FLW 1088 "eco: $start_file gives [dict size $needed] scan outputs, not 16"
+  }
+  unset_dont_use [get_lib_cells */$cell]
+  set master [lindex [get_lib_cells */$cell] 0]
+  set added 0
+  set before [scan_out_figures]
+  set figures $before
+  for {set round 1} {$round <= 8} {incr round} {
+    set short {}
+    dict for {name corners} $figures {
+      dict for {corner entry} $corners {
+        lassign $entry figure endpoint
+        set rise [expr {$figure - [lindex [dict get $before $name $corner] 0]}]
+        if {$rise < [dict get $needed $name $corner]} {
+          dict set short [get_full_name $endpoint] $endpoint
+        }
+      }
+    }
+    if {![dict size $short]} break
+    dict for {name pin} $short {
+      lassign [pin_centre [sta::sta_to_db_pin $pin]] x y
+      set cell_name "eco_scan_out_[incr added]"
+      insert_buffer -buffer_cell $master -load_pins $pin -buffer_name $cell_name -net_name ${cell_name}_net \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      dict set cells $cell_name hold
+    }
+    estimate_parasitics -$parasitics
+    set figures [scan_out_figures]
+    utl::info FLW 1086 "eco: scan output round $round, [dict size $short] links short of $target ps, $added delay cells in all"
+  }
+  dict for {name corners} $figures {
+    set line {}
+    dict for {corner entry} $corners {
+      set start [expr {$target - [dict get $needed $name $corner]}]
+      set rise [expr {[lindex $entry 0] - [lindex [dict get $before $name $corner] 0]}]
+      lappend line [format "%s %.1f + %.1f" $corner $start $rise]
+    }
+    utl::info FLW 1085 "eco: scan output $name, routed start and estimated rise: [join $line {, }] ps"
+  }
+}

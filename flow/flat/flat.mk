@@ -10,6 +10,11 @@ FLAT_SESSIONS   = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),
 FLAT_CPUS      ?= 0,1
 FLAT_TIMEOUT   ?= 3600
 FLAT_KIT        = $(FLOW_HOME)/platforms/asap7
+
+# FLAT_BUDGETS=1 also holds the top's part of each slice port group to the
+# slice constraint set's budgets, in every instance, mode and corner.
+FLAT_BUDGETS   ?= 0
+FLAT_SLICE_SDC  = constraints/prc_slice.sdc
 PYTHON         ?= python3
 
 # FLAT_ESTIMATE=1 times the placed top without parasitics. Its figures are
@@ -71,11 +76,22 @@ $(addprefix flat-session-,$(FLAT_SESSIONS)): flat-session-%: | flat-tools
 	  timeout $(FLAT_TIMEOUT) taskset -c $(FLAT_CPUS) sta -no_splash -threads 1 -exit flow/flat/flat_timing.tcl \
 	  > $(FLAT_WORK)/$*/sta.log 2>&1 || { grep -E '^Error' $(FLAT_WORK)/$*/sta.log; echo "flat-timing: session $* failed, see $(FLAT_WORK)/$*/sta.log"; exit 1; }
 
+# the slice's own budgets, one sta session a mode
+$(addprefix flat-budgets-,$(FLAT_MODES)): flat-budgets-%: | flat-tools
+	mkdir -p $(FLAT_WORK)/budgets
+	FLAT_MODE=$* FLAT_BUDGETS=$(CURDIR)/$(FLAT_WORK)/budgets/$*.txt FLAT_SLICE_SDC=$(CURDIR)/$(FLAT_SLICE_SDC) \
+	  FLAT_SLICE_NETLIST=$(abspath $(FLAT_SLICE_RUN)/layout/final.v) \
+	  timeout 600 taskset -c $(FLAT_CPUS) sta -no_splash -threads 1 -exit flow/flat/slice_budgets.tcl \
+	  > $(FLAT_WORK)/budgets/$*.log 2>&1 || { grep -E '^Error' $(FLAT_WORK)/budgets/$*.log; echo "flat-timing: slice budgets of $* failed, see $(FLAT_WORK)/budgets/$*.log"; exit 1; }
+
+flat_budget_targets = $(if $(filter 1,$(FLAT_BUDGETS)),$(addprefix flat-budgets-,$(FLAT_MODES)))
+flat_budget_args    = $(if $(filter 1,$(FLAT_BUDGETS)),--budgets $(FLAT_WORK)/budgets)
+
 flat-timing: flat-tools $(if $(filter 1,$(FLAT_ESTIMATE)),$(FLAT_DEV_NETLIST))
 	@status=0; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j2 \
-	  $(addprefix flat-session-,$(FLAT_SESSIONS)) || status=1; \
-	$(PYTHON) flow/flat/flat_summary.py $(FLAT_SUMMARY_ARGS) $(FLAT_WORK) $(FLAT_SESSIONS) || status=1; \
+	  $(flat_budget_targets) $(addprefix flat-session-,$(FLAT_SESSIONS)) || status=1; \
+	$(PYTHON) flow/flat/flat_summary.py $(FLAT_SUMMARY_ARGS) $(flat_budget_args) $(FLAT_WORK) $(FLAT_SESSIONS) || status=1; \
 	exit $$status
 
 # Both bad inputs must stop a session with their own error, and the summary
@@ -111,6 +127,16 @@ flat-timing-negative: flat-tools $(FLAT_DEV_NETLIST)
 	  echo "truncated output:   $$(grep -m1 'ERROR' $(FLAT_NEGATIVE)/truncated.log)"; \
 	else \
 	  echo "flat-timing-negative: no $(FLAT_WORK)/func_SS/flat.txt to truncate, run make flat-timing first"; fail=1; \
+	fi; \
+	if test -f $(FLAT_WORK)/budgets/func.txt; then \
+	  mkdir -p $(FLAT_NEGATIVE)/budgets; \
+	  awk -F '\t' -v OFS='\t' '$$1 ~ /^scan_out/ { $$4 = 100 } { print }' $(FLAT_WORK)/budgets/func.txt > $(FLAT_NEGATIVE)/budgets/func.txt; \
+	  $(PYTHON) flow/flat/flat_summary.py $(FLAT_SUMMARY_ARGS) --no-write --budgets $(FLAT_NEGATIVE)/budgets $(FLAT_WORK) func_SS \
+	    > $(FLAT_NEGATIVE)/budgets.log 2>&1; test $$? -eq 1 || fail=1; \
+	  grep -q 'scan_out earliest .* is under the minimum of 100 ps' $(FLAT_NEGATIVE)/budgets.log || fail=1; \
+	  echo "raised minimum:     $$(grep -m1 'is under the minimum' $(FLAT_NEGATIVE)/budgets.log)"; \
+	else \
+	  echo "flat-timing-negative: no $(FLAT_WORK)/budgets/func.txt, run make flat-timing FLAT_BUDGETS=1 first"; fail=1; \
 	fi; \
 	if test $$fail -eq 0; then echo "flat-timing-negative: every bad input failed, as it must"; \
 	else echo "flat-timing-negative: a bad input did not fail as expected"; exit 1; fi

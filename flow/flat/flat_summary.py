@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import fnmatch
 import math
 import sys
 from pathlib import Path
@@ -16,6 +17,15 @@ INSTANCES = [f"g_slice[{index}].u_slice" for index in range(8)]
 GROUPS = ["rst_n", "clk_en", "bcast", "wgt", "cfg_shift", "scan_in", "scan_en", "test_mode",
           "ant", "scan_out"]
 INPUT_GROUPS = GROUPS[:8]
+GROUP_PORTS = {"rst_n": ["rst_n"], "clk_en": ["clk_en"], "bcast": ["bcast_*"], "wgt": ["wgt_*"],
+               "cfg_shift": ["cfg_shift*"], "scan_in": ["scan_in*"], "scan_en": ["scan_en"],
+               "test_mode": ["test_mode"], "ant": ["ant_*"], "scan_out": ["scan_out*"]}
+
+# The constraints document's rules for the slice budgets: a minimum lies at
+# least 10 ps under the earliest figure, and an output's latest figure holds
+# the setup uncertainty, which its maximum leaves out.
+MINIMUM_MARGIN = 10.0
+SETUP_UNCERTAINTY = 27.0
 
 # Loaded drivers without parasitics that a run may have before it fails.
 HANDFUL = 5
@@ -183,6 +193,64 @@ def read_session(folder, name):
     return session
 
 
+def read_budgets(folder, mode):
+    path = folder / f"{mode}.txt"
+    if not path.is_file() or path.stat().st_size == 0:
+        raise Unparsed(f"budgets: no {path}")
+    ports = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        where = f"{path}:{number}"
+        if len(fields) != 4 or fields[1] not in ("input", "output") or fields[0] in ports:
+            raise Unparsed(f"{where}: unexpected budget line '{line}'")
+        ports[fields[0]] = (fields[1], slack(fields[2], where), slack(fields[3], where))
+    budgets = {}
+    for group, patterns in GROUP_PORTS.items():
+        members = [entry for name, entry in ports.items()
+                   if any(fnmatch.fnmatchcase(name.split("[")[0], pattern) for pattern in patterns)]
+        if not members:
+            continue
+        directions = {entry[0] for entry in members}
+        if len(directions) != 1:
+            raise Unparsed(f"{path}: group {group} mixes inputs and outputs")
+        budgets[group] = (directions.pop(), min(entry[1] for entry in members),
+                          max(entry[2] for entry in members))
+    if not budgets:
+        raise Unparsed(f"{path}: no slice port budget")
+    return budgets
+
+
+def budget_problems(session, budgets):
+    found = []
+    rows = {}
+    mode = session["name"].split("_")[0]
+    for group in GROUPS:
+        if group not in budgets[mode]:
+            continue
+        direction, maximum, minimum = budgets[mode][group]
+        row = []
+        for instance in INSTANCES:
+            _, late, early = session["split"][(instance, group)]
+            entry = session["groups"][(instance, group)]
+            if late is None or early is None:
+                if entry["setup"][0] is not None or entry["hold"][0] is not None:
+                    found.append(f"{session['name']}: {instance} {group} is timed but has no top figure")
+                row.append(None)
+                continue
+            need = late - SETUP_UNCERTAINTY if direction == "output" else late
+            late_margin = maximum - need
+            early_margin = early - (minimum + MINIMUM_MARGIN)
+            row.append((late_margin, early_margin))
+            if late_margin < 0:
+                found.append(f"{session['name']}: {instance} {group} latest {late:.1f} ps is over the "
+                             f"maximum of {maximum:g} ps" + (" with the setup uncertainty" if direction == "output" else ""))
+            if early_margin < 0:
+                found.append(f"{session['name']}: {instance} {group} earliest {early:.1f} ps is under the "
+                             f"minimum of {minimum:g} ps plus {MINIMUM_MARGIN:g} ps")
+        rows[group] = (maximum, minimum, row)
+    return found, rows
+
+
 def unreached(session):
     entries = session["groups"].values()
     return sum(1 for entry in entries if entry["setup"][0] is None and entry["hold"][0] is None)
@@ -218,6 +286,8 @@ def main():
     parser.add_argument("--estimate", action="store_true",
                         help="accept sessions run without top parasitics, as an estimate")
     parser.add_argument("--no-write", action="store_true", help="print only")
+    parser.add_argument("--budgets", type=Path,
+                        help="folder of the slice budgets per mode (slice_budgets.tcl), to hold the top to them")
     args = parser.parse_args()
 
     sessions = []
@@ -230,6 +300,13 @@ def main():
             sessions.append(read_session(args.folder, name))
         except Unparsed as error:
             errors.append(str(error))
+    budgets = {}
+    if args.budgets:
+        for mode in sorted({name.split("_")[0] for name in args.sessions if name.count("_") == 1}):
+            try:
+                budgets[mode] = read_budgets(args.budgets, mode)
+            except Unparsed as error:
+                errors.append(str(error))
     for session in sessions:
         if session["estimate"] and not args.estimate:
             errors.append(f"{session['name']}: run without top parasitics, but --estimate was not given")
@@ -323,6 +400,21 @@ def main():
         out.append("")
 
     problems = [problem for session in sessions for problem in problems_of(session)]
+
+    # the top's part against the slice budgets
+    if budgets:
+        for session in sessions:
+            found, rows = budget_problems(session, budgets)
+            problems += found
+            out.append(f"{session['name']}: margin of the top's part to the slice budgets (ps), "
+                       "latest / earliest (maximum less latest; earliest less minimum less "
+                       f"{MINIMUM_MARGIN:g})")
+            header = f"{'group':10} {'max':>6} {'min':>5}" + "".join(f"{'g' + str(index):>14}" for index in range(8))
+            out += [header, "-" * len(header)]
+            for group, (maximum, minimum, row) in rows.items():
+                cells = ["-/-" if cell is None else f"{cell[0]:.1f}/{cell[1]:.1f}" for cell in row]
+                out.append(f"{group:10} {maximum:>6g} {minimum:>5g}" + "".join(f"{cell:>14}" for cell in cells))
+            out.append("")
     if problems:
         out.append("Violations:")
         out += [f"  {problem}" for problem in problems]
