@@ -93,13 +93,13 @@ eco-layout:
 	$(MAKE) eco-patch PRC_TOP_CORES=$(ECO_PLACE_CORES)
 	$(MAKE) eco-scan-out-start PRC_TOP_CORES=$(ECO_PLACE_CORES)
 	$(MAKE) eco-place PRC_TOP_CORES=$(ECO_PLACE_CORES)
+	$(MAKE) eco-route
 
 # the slice scan output links on the routed start, for the place stage
 eco-scan-out-start:
 	mkdir -p $(ECO_WORK)
 	ECO_DIR=$(CURDIR)/eco ECO_WORK=$(ECO_WORK) \
 	  $(PRC_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/scan_out_start.tcl RUN_LOG_NAME_STEM=7_eco_scan_out_start
-	$(MAKE) eco-route
 
 # placement, clock, scan and repair of the patch, from the patch script
 eco-place:

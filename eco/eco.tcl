@@ -93,6 +93,7 @@ prc::eco::adopt_repair $start_places
 # slice scan output links
 prc::eco::delay_scan_out_links $::env(ECO_SCAN_OUT_TARGET) $::env(ECO_SCAN_OUT_CELL) $::env(ECO_PARASITICS) \
   $::env(ECO_WORK)/scan_out_start.txt
+prc::eco::adopt_repair $start_places
 prc::eco::legalize
 global_route -end_incremental
 estimate_parasitics -$::env(ECO_PARASITICS)

@@ -1139,9 +1139,9 @@ proc prc::eco::report_scan_out {figures label} {
 # the routed start, one a round at each such link, until the placement
 # estimate has risen by the shortfall at both corners or eight rounds are
 # done. The estimate reads these links up to 70 ps off the routed figures,
-# but the cells' own delay well, so only its rise is used.
+# but the cells' own delay well, so only its rise is used. insert_buffer
+# appends a number to each name, so the caller adopts the cells as repair.
 proc prc::eco::delay_scan_out_links {target cell parasitics start_file} {
-  variable cells
   set stream [open $start_file]
   set needed {}
   foreach line [split [string trim [read $stream]] \n] {
@@ -1174,7 +1174,6 @@ proc prc::eco::delay_scan_out_links {target cell parasitics start_file} {
       set cell_name "eco_scan_out_[incr added]"
       insert_buffer -buffer_cell $master -load_pins $pin -buffer_name $cell_name -net_name ${cell_name}_net \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-      dict set cells $cell_name hold
     }
     estimate_parasitics -$parasitics
     set figures [scan_out_figures]
