@@ -35,6 +35,9 @@ rebuild, top                 0b65d60     routed, GDS      +5.4         0        
 ECO run 1                    6fce697     ECO routing      -43.5 (est)  .           +15.3 est  .         .          DRT-1231 at a rotator flop's D pin
 ECO run 2                    b83f93d     ECO routing      +44.1 (est)  .           +15.3 est  .         14,180     every signal net: 40 min a pass, stopped
 ECO run 3                    0e3c206     ECO routing      +44.1 (est)  .           +15.3 est  .         2,982      box of 3 um, one DRT-1231 retry; pass 3
+clean run, top               a169c5d     routed, GDS      +5.4         0           +11.6      0         0          SIGNOFF PASS, release 1.0's figures
+clean run, ECO top           a169c5d     ECO, GDS         +6.5         0           +8.9       0         0          SIGNOFF PASS, release 1.1, 1,512 cells added
+ECO 1.2 place (development)  91de953     ECO placement    +30.8 new    .           +25.0 new  .         .          15 scan output cells; not routed
 ===========================  ==========  ===============  ===========  ==========  =========  ========  =========  ===================================
 
 Records
@@ -56,6 +59,8 @@ Records
 - ``idle-power.rst``: idle power on the full uplink workload.
 - ``clean-signoff.rst``: the clean ``make signoff`` invocations.
 - ``release-1.0.rst``: release 1.0 and its ``--release`` verdicts.
+- ``release-1.1.rst``: release 1.1 and its ``--release`` verdict.
+- ``eco-1.2.rst``: release 1.2's APB reset mend and scan output delay step, the slice budget check, and the ECO's first placement.
 - ``flat-timing-after.rst``: flat timing with constraint set version 2, per-instance slack after the revision beside the before table.
 - ``top-west-end.rst``: the top's detailed routing at the west end of the spine, and the clock check of the first routed top with that fix.
 - ``eco-gate.rst``: release 1.1's innovation gate as an ECO on the routed top: the patcher's versions and the ECO runs.

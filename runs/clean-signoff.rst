@@ -12,6 +12,7 @@ e22f9e6     stopped in routing  slice PASS; the top's detailed routing stopped c
 155622c     2 h 25 min          in one piece: slice PASS, top FAIL, scan shift and flat timing FAIL; targets and hand-off pass
 d0cfb2a     2 h 34 min        in one piece: slice PASS, top PASS, and every script passes
 7e30c76     stopped at the top  first run with the release 1.1 steps; slice PASS, top rebuilt equal to the 0b65d60 rebuild; stopped before the ECO steps
+a169c5d     4 h 04 min          in one piece with the release 1.1 steps: slice, top and ECO top PASS, every script passes on both tops, release bars pass
 ==========  ==================  =========================================================================================
 
 Run at e22f9e6
@@ -96,4 +97,58 @@ Run at 7e30c76
 --------------
 
 The first ``make signoff`` with the release 1.1 steps started at 21:46 UTC in a fresh clone with an empty build folder. The slice, its views and the top were built, and the slice's sign-off passed (``signoff: signoff-slice passed in 1452 s``) with the four-state and clock gate runs. The routed top came out equal to the rebuild at 0b65d60 that ECO run 8 started from: the router went 10,892, 1,198, 810, 33 and 0 violations in both, to 326,072 um of wire and 343,433 vias, and ``6_final.v`` and ``6_final.def`` (without their header lines) have the same checksums. The run was stopped at 01:25 UTC, when the top was routed and before the ECO steps, since run 8's scripts had meanwhile found two faults in them at this commit (flat timing's hold miss at ``meas_data[6]`` and the targets' bench log name, ``runs/eco-gate.rst``) and the run could not end within the session. Release 1.0's top sign-off, scripts and the ECO steps did not run in it.
+
+Run at a169c5d
+--------------
+
+Started at 12:25 UTC in a fresh clone with an empty build folder, on a replaced machine with nothing cached, it ran in one piece and ended at 16:29 UTC::
+
+    signoff: four-state passed in 2 s
+    signoff: clock-gating passed in 6 s
+    signoff: signoff-slice passed in 701 s
+    signoff: scan-shift passed in 851 s
+    signoff: eco-layout passed in 3147 s
+    signoff: eco-four-state passed in 8 s
+    signoff: signoff-top passed in 4280 s
+    signoff: flat-timing passed in 475 s
+    signoff: targets passed in 1464 s
+    signoff: handoff passed in 152 s
+    signoff: eco-scan-shift passed in 856 s
+    signoff: eco-signoff passed in 1254 s
+    signoff: eco-flat-timing passed in 417 s
+    signoff: eco-targets passed in 1434 s
+    signoff: eco-release passed in 1659 s
+    signoff: eco-handoff passed in 93 s
+    signoff: every step passed
+
+The top was routed by 14:00, with the router's passes at 10,892, 1,198, 810, 33 and 0 violations as in the rebuild at 0b65d60 and the run at 7e30c76. Release 1.0's top gave SIGNOFF PASS with its released figures (+5.43 ps setup at SS, +11.62 ps hold at FF), and its flat timing, targets, scan shift and hand-off passed. The ECO stage repeated the development build of ``runs/eco-gate.rst`` exactly: 1,512 cells added, 12 removed, 6 resized, none moved, 16 gates faster and 21 cells slower in the fix stage, and 6 start gates one threshold slower. Its sign-off and the release bars::
+
+    SIGNOFF PASS prc_top-eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+    SIGNOFF PASS prc_top-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The lock check reads as not applicable in a clone without the locked files beside it, as at release 1.0.
+
+==============================  ==============  ==============  ============
+Figure                          release 1.0     release 1.1     limit
+==============================  ==============  ==============  ============
+setup slack (SS)                +5.43 ps        +6.48 ps        0
+hold slack (FF)                 +11.62 ps       +8.93 ps        0
+flat setup (SS)                 +5.4 ps         +6.5 ps         0
+flat hold (FF)                  +7.3 ps         +3.6 ps         0
+port skew                       41.5 ps         42.6 ps         45.2 ps
+clock slew (TT)                 42.1 ps         42.3 ps         60 ps
+clock skew                      73.8 ps         97.8 ps
+static IR drop                  1.72%           1.72%           2.5%
+power (TT)                      221.48 mW       221.51 mW
+wire length                     326,072 um      347,411 um
+cells added, removed, moved     .               1,512, 12, 0    own goals 1,600 added, 0 moved
+nets rerouted (sign-off)        .               25,844          own goal 36,800
+idle power                      1.87%           1.89%           15%
+SLVT share, top                 0.49%           0.53%           28%
+scan chains, longest            1,016 flops     1,096 flops     10% over the mean
+==============================  ==============  ==============  ============
+
+The ECO's scan shift passed on all 19 chains (the longest 10.0% over the mean of 996.7), its targets passed (latency 20 cycles in all eight, channels 4.032 um, slice utilization 56.84%), and the hand-off collected 55 files. The ``prc_top-eco`` rows of ``runs/signoff.csv`` come from this run (``--record``). The machine was otherwise idle but for short single-core sessions and, from 14:50 to 15:40, a development placement on five cores.
+
+The slice budget check that flat timing gained afterwards (``FLAT_BUDGETS=1``) was read on this run's flat sessions without being part of it. On the release 1.1 top it finds the scan output minimum missed as on release 1.0 (earliest -35.6 ps in g4 at SS, -27.5 ps at FF, against -10 ps) and the ``clk_en`` maximum of 300 ps missed by 0.6 ps in g5 at SS (300.6 ps; 295.2 ps on release 1.0), which the reroute moved. Both are setup and hold inside the slices' own margins, so flat timing's slack passes, but neither instance meets the constraint set as written.
 

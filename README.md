@@ -6,11 +6,13 @@ Masvingo-PRC is the downlink beam-and-Doppler precoder of an air-to-ground base-
 
 Both levels are signed off: one clean `make signoff` from an empty build folder (commit d0cfb2a, 2 h 34 min on 15 cores, `runs/clean-signoff.rst`) gave **SIGNOFF PASS** for the slice with constraint set version 2 and **SIGNOFF PASS** for the top, and the four-state, clock gate, scan shift, flat timing, target and hand-off scripts passed in the same run. Figures below come from that run unless a row says otherwise. This is **release 1.0** (`runs/release-1.0.rst`): `signoff run --release` passed on both levels against that run's build. The RTL is frozen at 939f95a, with one change after the freeze, the stations' own reset and enable registers (`runs/rtl-freeze.rst`).
 
-**Release 1.1 is in progress and not signed off.** It adds the tracker's innovation gate (`MEAS_GATE` at 0x030, `GATE_COUNT` at 0x058, a run of outliers per track with reseeding; interface document) as an ECO on release 1.0's routed top, with release 1.0's RTL, scripts and database unchanged: `eco/` holds the RTL, model and test patches and the ECO stage (`make eco-layout`), and `signoff/prc_top_eco.toml` its sign-off. The patched bench passes all twelve runs, with coverage and mutants on the patched RTL, and the four-state run passes on the patched sources. ECO run 8 (`runs/eco-gate.rst`) on the release 1.0 rebuild from 0b65d60 added 1,512 cells (196 flops, 285 delay cells, 75 buffers that keep new loads off start nets, 50 clock leaves), removed 12, moved none, and rerouted every signal net clean in seven router passes; threshold swaps on the routed database then fixed the last misses with no wire moved (6 start gates resized for hold, after flat timing had found the `meas_data[6]` input 1.3 ps short). On that development build, outside `make signoff`, the ECO's whole sign-off gave **SIGNOFF PASS** (30 checks, DRC and LVS among them): setup +6.48 ps at SS and hold +8.93 ps at FF against release 1.0's +5.43 and +11.62 ps; flat timing +6.5 ps and +3.6 ps against +5.4 and +7.3 ps; new paths +28.4 ps of setup and +15.2 ps of hold; 25,844 nets rerouted by sign-off's count; port skew 42.6 ps; IR 1.72%; 221.5 mW. Scan shift, targets, flat timing and hand-off passed on it, and so did the release bars (`--release`, 31 checks) on the same build. Open for release 1.1: one clean `make signoff` with the ECO steps and `signoff run --release` against its build (`signoff/pending`). Release 1.1 figures here come from that development build (run 8's route with the fix stage of dd15ad6); release 1.0's from the clean run at d0cfb2a.
+**Release 1.1 is signed off** (`runs/release-1.1.rst`). It adds the tracker's innovation gate (`MEAS_GATE` at 0x030, `GATE_COUNT` at 0x058, a run of outliers per track with reseeding; interface document) as an ECO on release 1.0's routed top, with release 1.0's RTL, scripts and database unchanged. One clean `make signoff` at commit a169c5d (4 h 04 min on 15 cores, `runs/clean-signoff.rst`) rebuilt both levels and release 1.0's top with its released figures, applied the ECO (1,512 cells added, 12 removed, 6 resized for hold, none moved; every signal net rerouted clean), and gave **SIGNOFF PASS** for the ECO's top (`signoff/prc_top_eco.toml`): setup +6.48 ps at SS and hold +8.93 ps at FF, flat timing +6.5 ps and +3.6 ps, port skew 42.6 ps, IR 1.72%, 221.5 mW. Scan shift, four-state, targets, flat timing and hand-off passed on the ECO's top in the same run, and so did `signoff run --release` on its build. Release 1.1 is rebuilt from a169c5d.
+
+**Release 1.2 is in progress and not signed off.** It brings two repairs to the routed top in one ECO layout, on top of release 1.1's patches: the APB side's copy of the core reset no longer takes the APB reset, so `STATUS` bit 1 and the refusal of a `COMMIT` write hold from the first transfer after an APB reset that ends inside a core reset (`eco/rtl_apb_reset.patch`, bench run `reset_both_apb_first`), and delay cells on the top's side of the slices' scan output links bring the top's earliest figure there back inside constraint set version 2. Flat timing of releases 1.0 and 1.1 has that figure at -26.8 and -27.5 ps at FF (g4) against the set's minimum of -10 ps, which needs 0 ps or more, and the ECO's flat timing now holds every slice port group to the set (`FLAT_BUDGETS=1`). On release 1.1's top that check also finds `clk_en` of g5 0.6 ps over its 300 ps maximum at SS. The patched bench and the four-state run pass; the ECO has been placed once, as a development build, and not routed or signed off (`runs/eco-1.2.rst`). `make signoff` at this commit builds release 1.2's ECO, whose [frozen] table still lists release 1.1's cells (`signoff/pending`).
 
 ## Targets
 
-Figures come from the runs listed in `runs/README.rst`; "clean run" is the `make signoff` at d0cfb2a. The open items are listed in `signoff/pending`.
+Figures come from the runs listed in `runs/README.rst`; "clean run" is the `make signoff` at d0cfb2a, and "clean run 1.1" the one at a169c5d. The open items are listed in `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -20,9 +22,10 @@ Figures come from the runs listed in `runs/README.rst`; "clean run" is the `make
 | Top's own cells (synthesis) | plan 15,000, ceiling 30,000 | 28,660 (1.9 times the plan) | clean run |
 | Slice setup and hold, SS and FF, both modes | no violation | setup +15.9 ps, hold +13.2 ps | clean run, SIGNOFF PASS |
 | Top setup and hold | no violation | setup +5.43 ps (SS), hold +11.62 ps (FF), both modes | clean run, SIGNOFF PASS |
-| Release 1.1 ECO top, setup and hold | no violation; new paths at least 20 ps of setup (SS) and 10 ps of hold (FF) | setup +6.48 ps (SS), hold +8.93 ps (FF), both on start paths; new paths +28.4 ps and +15.2 ps | ECO run 8 with the fix stage's hold step (development build), whole sign-off SIGNOFF PASS |
-| Release 1.1 ECO figures | cells moved 0, cells added at most 1,600, nets rerouted at most 36,800 (own goals) | 0 moved, 1,512 added, 12 removed, 36,198 rerouted by the record | ECO run 8 |
+| Release 1.1 ECO top, setup and hold | no violation; new paths at least 20 ps of setup (SS) and 10 ps of hold (FF) | setup +6.48 ps (SS), hold +8.93 ps (FF), both modes; new paths +28.4 ps and +15.2 ps | clean run 1.1, SIGNOFF PASS |
+| Release 1.1 ECO figures | cells moved 0, cells added at most 1,600, nets rerouted at most 36,800 (own goals) | 0 moved, 1,512 added, 12 removed, 6 resized; 25,844 nets rerouted by sign-off's count | clean run 1.1 |
 | Flat setup and hold across both levels | no violation, every slice port group in all eight instances | setup +5.4 ps (SS), hold +7.3 ps (FF), both modes; per instance in `runs/flat/after_flat_summary.txt` | clean run, `runs/flat-timing-after.rst` |
+| Release 1.1 flat setup and hold | no violation, every slice port group in all eight instances | setup +6.5 ps (SS), hold +3.6 ps (FF), both modes | clean run 1.1 |
 | Clock slew at the top | at most 60 ps at TT | 42.1 ps | clean run |
 | Top clock balance | port registers within 5% of the period of the mean | 41.5 ps (limit 45.2 ps); every slice within 11 ps of the top's mean after the tree | clean run |
 | Top static IR drop | 2.5% (3% per rail in all) | 1.72% (with the slice's 0.33%, 2.05% in all) | clean run |
@@ -45,9 +48,9 @@ OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with read_slang, OpenROAD, Verilator,
 
     bash .ci/run
 
-It runs the model's unit tests, checks the generated cases and sine table, runs the four-state reset check and the slice clock gate check in Icarus (each also on a bad input that must fail), runs `signoff` on the bench with coverage and mutants, applies the release 1.1 patches and runs the patched bench and the four-state run on them, takes the slice through placement with its checks, writes early slice views, synthesizes the top, and runs `signoff --early` on both levels.
+It runs the model's unit tests, checks the generated cases and sine table, runs the four-state reset check and the slice clock gate check in Icarus (each also on a bad input that must fail), runs `signoff` on the bench with coverage and mutants, applies the ECO patches (release 1.1's and release 1.2's) and runs the patched bench and the four-state run on them, takes the slice through placement with its checks, writes early slice views, synthesizes the top, and runs `signoff --early` on both levels.
 
-`make signoff` rebuilds both levels to GDS from an empty build folder and runs `signoff` on each level, the four-state and clock gate runs, the scan shift simulation (`make scan-shift`), the target scripts (`make targets`), flat timing across both levels (`make flat-timing`) and the hand-off views (`make handoff`), each step's log in `build/signoff_steps`. It took 2 h 34 min on 15 cores (commit d0cfb2a) and runs outside CI. `make top-eco` is the ECO stage on the routed top (threshold swaps only, no wire moved), read by sign-off with `-D variant=eco`. `make signoff` also applies the release 1.1 ECO to the routed top (`make eco-layout`: patch, place, route and the post-route fix), beside release 1.0's sign-off and scripts once the top is routed, and then runs the ECO's sign-off, the four-state run on the patched sources, scan shift, targets, flat timing and hand-off on the ECO's top. The ECO is built on the threads that run 8 used (patch and placement on 4, the route on 12), its sign-off runs on 12 jobs, and with `SIGNOFF_RECORD=--record` the release bars (`make eco-release`) run on the same build beside its targets and flat timing. These steps have not yet run in one piece: the run at 7e30c76 was stopped once the top was routed, equal to run 8's start (`runs/clean-signoff.rst`); by the step times measured so far the whole run takes about 5 hours.
+`make signoff` rebuilds both levels to GDS from an empty build folder and runs `signoff` on each level, the four-state and clock gate runs, the scan shift simulation (`make scan-shift`), the target scripts (`make targets`), flat timing across both levels (`make flat-timing`) and the hand-off views (`make handoff`), each step's log in `build/signoff_steps`. It took 2 h 34 min on 15 cores (commit d0cfb2a) and runs outside CI. `make top-eco` is the ECO stage on the routed top (threshold swaps only, no wire moved), read by sign-off with `-D variant=eco`. `make signoff` also applies the ECO to the routed top (`make eco-layout`: patch, place, route and the post-route fix), beside release 1.0's sign-off and scripts once the top is routed, and then runs the ECO's sign-off, the four-state run on the patched sources, scan shift, targets, flat timing and hand-off on the ECO's top. The ECO is built on fixed thread counts (patch and placement on 4, the route on 12), its sign-off runs on 12 jobs, and with `SIGNOFF_RECORD=--record` the release bars (`make eco-release`) run on the same build beside its targets and flat timing. At a169c5d, with release 1.1's ECO, the whole run took 4 h 04 min and every step passed. At this commit the ECO steps build release 1.2, which has not yet been through them.
 
 ## Hand-off views
 
@@ -67,7 +70,7 @@ It runs the model's unit tests, checks the generated cases and sine table, runs 
 
 | Folder | Contents |
 |---|---|
-| eco | release 1.1: RTL, model and test patches, the netlist patcher, the ECO stage |
+| eco | releases 1.1 and 1.2: RTL, model and test patches, the netlist patcher, the ECO stage |
 | rtl | SystemVerilog, one module per file; `macros/` holds our SRAM simulation models |
 | tb | the top testbench |
 | model | the Python reference model |
@@ -81,11 +84,13 @@ It runs the model's unit tests, checks the generated cases and sine table, runs 
 
 ## Open
 
-- Release 1.1: one clean `make signoff` with the ECO steps, and `signoff run --release` on `signoff/prc_top_eco.toml` against its build. The ECO reroutes every signal net, so the start's own paths moved: hold at FF +8.93 ps against +11.62 ps in release 1.0, and the least flat hold +3.6 ps at an input (`runs/eco-gate.rst`).
+- Release 1.2: the ECO's route, fix stage and sign-off, flat timing with the slice budget check in both modes at both corners, scan shift, four-state on its netlist and targets, its [frozen] table written again, and the constraints document's scan output sentence set to that run's figures (`signoff/pending`). The budget check's first reading of release 1.1's top has `clk_en` of g5 0.6 ps over its maximum, which the reroute moved from 295.2 ps, so the ECO may need to speed that path.
+- Releases 1.0 and 1.1 miss constraint set version 2 at the slices' scan outputs (earliest figure down to -35.6 ps at SS in g4, against a minimum of -10 ps) and release 1.1 also at `clk_en` of g5. Their flat slack passes only because the slice as built holds and sets up those pins better than the set asks; a slice rebuilt to just meet the set could miss hold there. Release 1.2 is the repair.
+- Release 1.1's ECO reroutes every signal net, so the start's own paths moved: hold at FF +8.93 ps against +11.62 ps in release 1.0, and the least flat hold +3.6 ps at an input (`runs/eco-gate.rst`).
 
 - The ECO stage (`make top-eco`, threshold swaps only) ran once on a routed top (155622c) and found nothing to swap; no swap has been signed off.
 - The top's own logic is 1.9 times its 15,000-cell plan, within the 30,000 ceiling.
 - The clock tree stage trims the ungated register tree's delay chain by its own estimate before routing, which does not track that group well (placement -25 ps, global route +100 ps, routed +55 ps before the trim; `runs/top-west-end.rst`). The routed port skew came out at 41.5 ps against 45.2 ps, so a changed design needs it checked on the routed top.
-- The least flat hold slack is 7.3 ps at FF, on the slices' scan outputs into the spine's tail flops (`runs/flat-timing-after.rst`).
+- Release 1.0's least flat hold slack is 7.3 ps at FF, on the slices' scan outputs into the spine's tail flops (`runs/flat-timing-after.rst`).
 - Four mutants survive, each acting only on the slice clocks (`runs/mutants-yosys.rst`). The slice clock gate run checks that behaviour outside the sign-off bench.
 - The scan shift simulation is zero delay, and the idle power replay has no glitches.
