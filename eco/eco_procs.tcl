@@ -70,14 +70,29 @@ proc prc::eco::connect {inst pin net} {
   $iterm connect [find_net $net]
 }
 
+# A synchronizer is held out of the chains with SI on its own D, so SI
+# follows a rewired D there.
 proc prc::eco::rewire {inst pin net} {
   variable rewired
   set iterm [[find_inst $inst] findITerm $pin]
-  if {[$iterm getNet] ne "NULL"} {
-    touch [$iterm getNet]
-    $iterm disconnect
+  set moved [list $iterm]
+  set old [$iterm getNet]
+  if {$pin eq "D" && $old ne "NULL"} {
+    set scan_in [[find_inst $inst] findITerm SI]
+    if {$scan_in ne "NULL" && [$scan_in getNet] eq $old} {
+      lappend moved $scan_in
+      lappend rewired "$inst/SI"
+    }
   }
-  $iterm connect [find_net $net]
+  if {$old ne "NULL"} {
+    touch $old
+  }
+  foreach moved_iterm $moved {
+    if {[$moved_iterm getNet] ne "NULL"} {
+      $moved_iterm disconnect
+    }
+    $moved_iterm connect [find_net $net]
+  }
   lappend rewired "$inst/$pin"
 }
 
@@ -996,11 +1011,28 @@ proc prc::eco::repair_new_hold {margin cell parasitics} {
       lappend short [get_property $timing_path endpoint]
     }
     if {![llength $short]} break
+    # A held-out synchronizer's D and SI share a net, and one delay cell
+    # serves both, so that SI stays on D.
+    set groups {}
     foreach pin $short {
       set iterm [sta::sta_to_db_pin $pin]
-      lassign [pin_centre $iterm] x y
+      set inst [$iterm getInst]
+      set pin_name [[$iterm getMTerm] getName]
+      set key [get_full_name $pin]
+      set loads [list $pin]
+      if {$pin_name in {D SI}} {
+        set other [$inst findITerm [expr {$pin_name eq "D" ? "SI" : "D"}]]
+        if {$other ne "NULL" && [$other getNet] eq [$iterm getNet]} {
+          set key "[$inst getName]/D+SI"
+          set loads [pins_of [list "[$inst getName]/D" "[$inst getName]/SI"]]
+        }
+      }
+      dict set groups $key $loads
+    }
+    dict for {key loads} $groups {
+      lassign [pin_centre [sta::sta_to_db_pin [lindex $loads 0]]] x y
       set name "eco_hold_[incr added]"
-      insert_buffer -buffer_cell $master -load_pins $pin -buffer_name $name -net_name ${name}_net \
+      insert_buffer -buffer_cell $master -load_pins $loads -buffer_name $name -net_name ${name}_net \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
       dict set cells $name hold
     }
