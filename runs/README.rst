@@ -37,7 +37,7 @@ ECO run 2                    b83f93d     ECO routing      +44.1 (est)  .        
 ECO run 3                    0e3c206     ECO routing      +44.1 (est)  .           +15.3 est  .         2,982      box of 3 um, one DRT-1231 retry; pass 3
 clean run, top               a169c5d     routed, GDS      +5.4         0           +11.6      0         0          SIGNOFF PASS, release 1.0's figures
 clean run, ECO top           a169c5d     ECO, GDS         +6.5         0           +8.9       0         0          SIGNOFF PASS, release 1.1, 1,512 cells added
-ECO 1.2 place (development)  91de953     ECO placement    +30.8 new    .           +25.0 new  .         .          15 scan output cells; not routed
+ECO 1.2 (development)        91de953     ECO, GDS         +5.5         0           +9.9       0         0          SIGNOFF PASS, flat budgets pass; scan shift FAIL
 ===========================  ==========  ===============  ===========  ==========  =========  ========  =========  ===================================
 
 Records

@@ -8,7 +8,7 @@ Both levels are signed off: one clean `make signoff` from an empty build folder 
 
 **Release 1.1 is signed off** (`runs/release-1.1.rst`). It adds the tracker's innovation gate (`MEAS_GATE` at 0x030, `GATE_COUNT` at 0x058, a run of outliers per track with reseeding; interface document) as an ECO on release 1.0's routed top, with release 1.0's RTL, scripts and database unchanged. One clean `make signoff` at commit a169c5d (4 h 04 min on 15 cores, `runs/clean-signoff.rst`) rebuilt both levels and release 1.0's top with its released figures, applied the ECO (1,512 cells added, 12 removed, 6 resized for hold, none moved; every signal net rerouted clean), and gave **SIGNOFF PASS** for the ECO's top (`signoff/prc_top_eco.toml`): setup +6.48 ps at SS and hold +8.93 ps at FF, flat timing +6.5 ps and +3.6 ps, port skew 42.6 ps, IR 1.72%, 221.5 mW. Scan shift, four-state, targets, flat timing and hand-off passed on the ECO's top in the same run, and so did `signoff run --release` on its build. Release 1.1 is rebuilt from a169c5d.
 
-**Release 1.2 is in progress and not signed off.** It brings two repairs to the routed top in one ECO layout, on top of release 1.1's patches: the APB side's copy of the core reset no longer takes the APB reset, so `STATUS` bit 1 and the refusal of a `COMMIT` write hold from the first transfer after an APB reset that ends inside a core reset (`eco/rtl_apb_reset.patch`, bench run `reset_both_apb_first`), and delay cells on the top's side of the slices' scan output links bring the top's earliest figure there back inside constraint set version 2. Flat timing of releases 1.0 and 1.1 has that figure at -26.8 and -27.5 ps at FF (g4) against the set's minimum of -10 ps, which needs 0 ps or more, and the ECO's flat timing now holds every slice port group to the set (`FLAT_BUDGETS=1`). On release 1.1's top that check also finds `clk_en` of g5 0.6 ps over its 300 ps maximum at SS. The patched bench and the four-state run pass. A development build of the ECO on the rebuilt release 1.0 top (`runs/eco-1.2.rst`, not a clean `make signoff`) routed clean and gave **SIGNOFF PASS** (31 checks): setup +5.50 ps at SS, hold +9.88 ps at FF, 1,528 cells added and none moved, and flat timing passed with every slice port group inside the set, the scan outputs' earliest figure at +15.2 ps (FF) and +37.7 ps (SS) or more. Targets passed on it; scan shift failed, since the patch had left the core reset synchronizer's SI off its own D (fixed in the ECO stage, not yet rebuilt). `make signoff` at this commit builds release 1.2's ECO; its clean run and the release bars are open (`signoff/pending`).
+**Release 1.2 is in progress and not signed off.** It brings two repairs to the routed top in one ECO layout, on top of release 1.1's patches: the APB side's copy of the core reset no longer takes the APB reset, so `STATUS` bit 1 and the refusal of a `COMMIT` write hold from the first transfer after an APB reset that ends inside a core reset (`eco/rtl_apb_reset.patch`, bench run `reset_both_apb_first`), and delay cells on the top's side of the slices' scan output links bring the top's earliest figure there back inside constraint set version 2. Flat timing of releases 1.0 and 1.1 has that figure at -26.8 and -27.5 ps at FF (g4) against the set's minimum of -10 ps, which needs 0 ps or more, and the ECO's flat timing now holds every slice port group to the set (`FLAT_BUDGETS=1`). On release 1.1's top that check also finds `clk_en` of g5 0.6 ps over its 300 ps maximum at SS. The patched bench and the four-state run pass. A development build of the ECO at 91de953 on the rebuilt release 1.0 top (`runs/eco-1.2.rst`, not a clean `make signoff`) routed clean and gave **SIGNOFF PASS** (31 checks): setup +5.50 ps at SS, hold +9.88 ps at FF, 1,528 cells added and none moved, and flat timing passed with every slice port group inside the set, the scan outputs' earliest figure at +15.2 ps (FF) and +37.7 ps (SS) or more. Targets passed on it; scan shift failed, since the patch had left the core reset synchronizer's SI off its own D (fixed in the ECO stage, not yet rebuilt). `make signoff` at this commit builds release 1.2's ECO; its clean run and the release bars are open (`signoff/pending`).
 
 ## Targets
 
