@@ -84,6 +84,13 @@ ECO_FIX_ALL_HOLD     ?= 10
 ECO_SCAN_OUT_TARGET  ?= 15
 ECO_SCAN_OUT_CELL    ?= HB2xp67_ASAP7_75t_L
 ECO_SCAN_OUT_FIX     ?= 5
+# Slice pins whose top's part comes within ECO_BUDGET_FIX ps of their
+# budget after routing get faster gates (maximum) or slower cells (minimum),
+# an output's maximum within ECO_BUDGET_FIX + ECO_BUDGET_OUTPUT ps; the
+# budgets are the slice SDC's, read as flat timing reads them.
+ECO_BUDGET_FIX       ?= 8
+ECO_BUDGET_OUTPUT    ?= 23
+ECO_BUDGETS          = $(ECO_WORK)/budgets/func.txt
 
 # Patch and placement on ECO_PLACE_CORES threads and the route on
 # PRC_TOP_CORES, as ECO run 8 was built (4 and 12), so that a rebuild
@@ -119,8 +126,10 @@ eco-route:
 # the last violations on the routed database, then the stock final report
 # and GDS of the variant
 eco-fix:
+	$(MAKE) flat-budgets-func FLAT_WORK=$(patsubst $(CURDIR)/%,%,$(ECO_WORK))
 	ECO_DIR=$(CURDIR)/eco ECO_RESULTS=$(ECO_RESULTS) ECO_VARIANT=$(ECO_VARIANT) ECO_FIX_SETUP=$(ECO_FIX_SETUP) \
 	  ECO_FIX_HOLD=$(ECO_FIX_HOLD) ECO_FIX_ALL_SETUP=$(ECO_FIX_ALL_SETUP) ECO_FIX_ALL_HOLD=$(ECO_FIX_ALL_HOLD) ECO_SCAN_OUT_FIX=$(ECO_SCAN_OUT_FIX) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_MAX_DISPLACEMENT="$(ECO_MAX_DISPLACEMENT)" \
+	  ECO_BUDGET_FIX=$(ECO_BUDGET_FIX) ECO_BUDGET_OUTPUT=$(ECO_BUDGET_OUTPUT) ECO_BUDGETS=$(ECO_BUDGETS) \
 	  $(PRC_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco_fix.tcl RUN_LOG_NAME_STEM=7_eco_fix
 	ECO_DIR=$(CURDIR)/eco ECO_RESULTS=$(ECO_RESULTS) ECO_VARIANT=$(ECO_VARIANT) \
 	  $(PRC_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco_fix_apply.tcl RUN_LOG_NAME_STEM=7_eco_fix_apply

@@ -269,6 +269,121 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$count == 0} break
 }
 
+# Slice port budgets: the reroute of every signal net moves the top's part
+# of a slice pin's path by a ps or two, and some pins stand within a few ps
+# of their budget, so flat timing's budget check is held here with room to
+# spare. Where a slice pin's margin is under ECO_BUDGET_FIX ps, the gates
+# on its latest path at the slow corner go one step faster, each kept only
+# while every path through it keeps ECO_FIX_ALL_HOLD ps of hold at the fast
+# corner, or the gates on its earliest path at the fast corner one step
+# slower, each kept only while every path through it keeps ECO_FIX_SETUP ps
+# of setup at the slow corner; start gates are included, flops are not,
+# since they are the start's clock tree sinks. The margins are flat
+# timing's, read on the top with the slice views, and so estimates: at an
+# input they lie within 10 ps of flat timing's, and at an output's maximum
+# up to 23 ps above, since flat timing reads an output at the slice's
+# driver and so counts the slice's own wire to the pin (runs/eco-1.2.rst).
+# ECO_BUDGET_FIX leaves room for the first, and an output's maximum takes
+# ECO_BUDGET_OUTPUT ps more.
+proc prc::eco::hold_through {sta_inst} {
+  set pins [get_pins -quiet -of_objects $sta_inst -filter "direction == output"]
+  if {![llength $pins]} {
+    return 1e9
+  }
+  set paths [find_timing_paths -through $pins -path_delay min -corner fast -sort_by_slack]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# one entry a swapped cell, from its first master to its last
+proc prc::eco::note_swap {variable name before after} {
+  upvar 1 $variable swaps
+  set first [$before getName]
+  if {[dict exists $swaps $name]} {
+    set first [lindex [dict get $swaps $name] 0]
+  }
+  dict set swaps $name [list $first [$after getName]]
+}
+
+set budget_fix $::env(ECO_BUDGET_FIX)
+set budget_output $::env(ECO_BUDGET_OUTPUT)
+set budgets [prc::eco::read_budgets $::env(ECO_BUDGETS)]
+proc prc::eco::budget_short {budgets side margins fix output} {
+  set short {}
+  foreach entry $margins {
+    lassign $entry name margin
+    set port [lindex [split $name /] end]
+    set limit $fix
+    if {$side eq "max" && [lindex [dict get $budgets $port] 0] eq "output"} {
+      set limit [expr {$fix + $output}]
+    }
+    if {$margin < $limit} {
+      lappend short $name
+    }
+  }
+  return $short
+}
+set budget_swaps 0
+foreach side {max min} {
+  set corner [expr {$side eq "max" ? "slow" : "fast"}]
+  set direction [expr {$side eq "max" ? "faster" : "slower"}]
+  for {set round 1} {$round <= 4} {incr round} {
+    set margins [prc::eco::budget_margins $budgets $side]
+    set short [prc::eco::budget_short $budgets $side $margins $budget_fix $budget_output]
+    utl::info FLW 1091 [format "eco fix: slice budgets, %s side, round %d, lowest margin %.1f ps at %s, %d pins short" \
+      $side $round [lindex $margins 0 1] [lindex $margins 0 0] [llength $short]]
+    if {![llength $short]} break
+    # the other side's swaps stay
+    if {$side eq "max"} {
+      set skip [dict merge $slowed $start_slower]
+    } else {
+      set skip [dict merge $swapped $start_faster]
+    }
+    # a search frees the path ends of the one before, so each pin's path is
+    # read before the next search
+    set cells {}
+    foreach name $short {
+      set paths [find_timing_paths -through [prc::eco::pins_of [list $name]] -path_delay $side \
+                   -corner $corner -group_path_count 1 -endpoint_path_count 1]
+      set cells [dict merge $cells [prc::eco::path_cells $paths 0 $skip 0]]
+    }
+    set count 0
+    dict for {name cell} $cells {
+      lassign $cell db_inst sta_inst
+      set before [$db_inst getMaster]
+      set after [prc::eco::vt_step $before $direction]
+      if {$after eq ""} continue
+      prc::eco::swap $sta_inst $after
+      if {($side eq "max" && [prc::eco::hold_through $sta_inst] < $all_hold)
+          || ($side eq "min" && [prc::eco::setup_through $sta_inst] < $setup_margin)} {
+        prc::eco::swap $sta_inst $before
+        continue
+      }
+      set new [prc::eco::is_new $name]
+      if {$side eq "max"} {
+        prc::eco::note_swap [expr {$new ? "swapped" : "start_faster"}] $name $before $after
+      } else {
+        prc::eco::note_swap [expr {$new ? "slowed" : "start_slower"}] $name $before $after
+      }
+      incr count
+    }
+    incr budget_swaps $count
+    utl::info FLW 1092 "eco fix: slice budgets, $side side, round $round, $count gates one threshold $direction"
+    if {$count == 0} break
+  }
+  set margins [prc::eco::budget_margins $budgets $side]
+  foreach entry [lrange $margins 0 4] {
+    utl::info FLW 1091 [format "eco fix: slice budgets, %s side, margin %.1f ps at %s" $side [lindex $entry 1] [lindex $entry 0]]
+  }
+  set short [prc::eco::budget_short $budgets $side $margins $budget_fix $budget_output]
+  if {[llength $short]} {
+    utl::warn FLW 1093 "eco fix: [llength $short] slice pins short of their budget's $side remain"
+  }
+}
+utl::info FLW 1092 "eco fix: slice budgets, $budget_swaps swaps in all"
+
 set worst_hold [get_property [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0] slack]
 utl::info FLW 1069 [format "eco fix: %d start gates one threshold faster, %d slower; worst hold of all paths %.1f ps (fast)" \
   [dict size $start_faster] [dict size $start_slower] $worst_hold]

@@ -1221,3 +1221,90 @@ proc prc::eco::delay_scan_out_links {target cell parasitics start_file} {
     utl::info FLW 1085 "eco: scan output $name, routed start and estimated rise: [join $line {, }] ps"
   }
 }
+
+# Slice port budgets of the functional mode, as flow/flat/slice_budgets.tcl
+# writes them from the slice SDC: port -> {direction maximum minimum}
+proc prc::eco::read_budgets {path} {
+  set budgets {}
+  set stream [open $path]
+  foreach line [split [string trim [read $stream]] \n] {
+    set fields [split $line \t]
+    if {[llength $fields] != 4 || [lindex $fields 1] ni {input output}
+        || ![string is double -strict [lindex $fields 2]] || ![string is double -strict [lindex $fields 3]]} {
+      utl::error FLW 1089 "eco: budget line '$line' of $path not understood"
+    }
+    dict set budgets [lindex $fields 0] [lrange $fields 1 3]
+  }
+  close $stream
+  if {![dict size $budgets]} {
+    utl::error FLW 1089 "eco: no budget in $path"
+  }
+  return $budgets
+}
+
+# A pin's rise and fall values of a timing property, in the SDC's unit (ps)
+proc prc::eco::pin_value {pin property} {
+  set values {}
+  foreach edge {rise fall} {
+    set text [get_property $pin ${property}_$edge]
+    if {[scan $text %f value] == 1 && abs($value) < 1e20} {
+      lappend values $value
+    }
+  }
+  return $values
+}
+
+# Margin of the top's part of each timed slice pin to its budget, in ps, as
+# flat timing counts it from the slice's mean register arrival: side max
+# at the slow corner gives the maximum less an input's latest arrival at
+# the pin, or less an output's time before the next edge without the setup
+# uncertainty; side min at the fast corner gives an input's earliest
+# arrival, or the earliest time an output must hold, less the minimum and
+# 10 ps. {pin margin}, lowest first.
+proc prc::eco::budget_margins {budgets side} {
+  set corner [expr {$side eq "max" ? "slow" : "fast"}]
+  # a search brings the arrivals up to date for the vertex iterators
+  find_timing_paths -path_delay $side -corner $corner
+  set insertion [slice_insertion $corner]
+  set period [get_property [get_clocks core_clk] period]
+  set margins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "prc_slice"} continue
+    set slice [$inst getName]
+    set mean [expr {[clock_arrival [pins_of [list $slice/core_clk]] $corner] + $insertion}]
+    foreach iterm [$inst getITerms] {
+      set port [[$iterm getMTerm] getName]
+      if {![dict exists $budgets $port] || [$iterm getNet] eq "NULL"} continue
+      lassign [dict get $budgets $port] direction maximum minimum
+      set pin [pins_of [list $slice/$port]]
+      set arrival [pin_value $pin arrival_$side]
+      if {![llength $arrival]} continue
+      if {$side eq "max"} {
+        if {$direction eq "input"} {
+          set need [expr {[tcl::mathfunc::max {*}$arrival] - $mean}]
+        } else {
+          set slack [pin_value $pin slack_max]
+          if {![llength $slack]} continue
+          set required [expr {[tcl::mathfunc::max {*}$arrival] + [tcl::mathfunc::min {*}$slack]}]
+          set need [expr {$mean + $period - $required - 27.0}]
+        }
+        set margin [expr {$maximum - $need}]
+      } else {
+        if {$direction eq "input"} {
+          set early [expr {[tcl::mathfunc::min {*}$arrival] - $mean}]
+        } else {
+          set slack [pin_value $pin slack_min]
+          if {![llength $slack]} continue
+          set required [expr {[tcl::mathfunc::min {*}$arrival] - [tcl::mathfunc::min {*}$slack]}]
+          set early [expr {$mean - $required}]
+        }
+        set margin [expr {$early - $minimum - 10.0}]
+      }
+      lappend margins [list [get_full_name $pin] $margin]
+    }
+  }
+  if {![llength $margins]} {
+    utl::error FLW 1090 "eco: no timed slice pin with a budget"
+  }
+  return [lsort -real -index 1 $margins]
+}
