@@ -71,3 +71,57 @@ Targets passed on the development build (SLVT 0.56% of the top, latency 20 cycle
 
 The synchronizers are held out of the chains with SI on their own D. The patch moved D of both stages to the new logic and left SI on the old net, and the place stage's hold repair then put a delay cell in front of ``q``'s D alone. The ECO now moves SI with a rewired D where the two shared a net, and its hold repair gives such a pair one delay cell with both pins as loads. The place stage run again with both changes left both stages with SI on D (``q`` through its delay cell, with the same 286 hold cells, 15 scan output cells and new-path figures as before); the routed layout and its scan shift have not run.
 
+
+Slice budgets in the fix stage
+------------------------------
+
+The SI change moves a few new cells, and the route then moves every signal net again, so the two groups at 0.3 and 0.0 ps could not be left to chance, nor the earliest ``wgt`` pins of g3, g6 and g7 at 1.4 to 2.1 ps above their minimum plus 10 ps at FF. The fix stage (``eco/eco_fix.tcl``) now reads each slice pin's budget from the slice SDC as flat timing does (``make flat-budgets-func`` into ``build/eco/budgets``), computes the top's part of each pin through the slice views, and swaps gates one threshold step: faster on the latest path at SS where the maximum's margin is under 8 ps (an output's under 31 ps), slower on the earliest path at FF where the minimum's margin is under 8 ps, each swap kept only while hold (10 ps at FF) or setup (the fix stage's setup margin at SS) through the cell holds. Flops are left alone.
+
+The figures through the slice views are estimates of flat timing's. On the 91de953 build, worst pin of each group against flat timing's margin (ps):
+
+=====================  ==============  ==============
+Group                  slice views     flat timing
+=====================  ==============  ==============
+clk_en g5, max, SS     4.3             0.3
+clk_en g1, max, SS     25.5            20.8
+rst_n g4, max, SS      80.1            89.5
+ant g0, max, SS        8.2             0.0
+ant g1, max, SS        15.6            7.3
+ant g4, max, SS        38.0            15.4
+wgt g3, min, FF        4.9             1.4
+wgt g6, min, FF        4.8             2.0
+rst_n g7, min, FF      9.0             5.5
+scan_out g7, min, FF   13.5            19.0
+=====================  ==============  ==============
+
+At an input the two differ by one offset per instance (g0, g1 and g5 about +4.5 ps, the others -6 to -9.4 ps at SS; about +3 ps at FF), which comes from the mean register arrival. At an output's maximum the views read 13 ps more on top of the opposite offset, since flat timing reads an output at the slice's driver and so counts the slice's own wire to the pin. The thresholds cover both.
+
+Development build at eab3a73
+----------------------------
+
+The place stage's database (SI change, run at 245d5d3 code on the same inputs) was routed again at eab3a73 on 12 threads, then the fix stage with the budget step, the ECO's sign-off on 6 jobs without ``--record``, scan shift and flat timing with the budget check. It was not a clean ``make signoff``. The route converged to 0 violations. The budget step made 259 gates faster (258 port buffers of ``ant_data`` in g0 and g1, and the inverter that drives ``clk_en`` of g1 and g5) and 6 inverters slower on ``wgt`` paths; its estimates went from 4.8 to 19.2 ps (max side) and from 4.4 to 6.7 ps (min side).
+
+==============================  ==================  ==================  ============
+Figure                          91de953 (dev)       eab3a73 (dev)       limit
+==============================  ==================  ==================  ============
+cells added, resized, moved     1,528, 17, 0        1,528, 274, 0       1,600 added, 0 moved
+nets rerouted (sign-off)        25,874              25,784              36,800
+setup slack (SS)                +5.50 ps            +6.24 ps            0
+hold slack (FF)                 +9.88 ps            +9.74 ps            0
+flat setup (SS), hold (FF)      +5.5, +4.0 ps       +6.2, +4.1 ps       0
+clk_en of g5, max margin, SS    0.3 ps              18.5 ps             0
+ant of g0, max margin, SS       0.0 ps              15.8 ps             0
+wgt, min margin, FF             1.4 ps (g3)         3.9 ps (g3, g6)     0
+scan_out earliest, FF           +15.2 ps (g0)       +15.4 ps (g0)       0
+scan_out earliest, SS           +37.7 ps (g0)       +38.1 ps (g0)       0
+power                           .                   221.51 mW
+port skew                       42.6 ps             42.7 ps             45.2 ps
+static IR drop                  1.72%               1.72%               2.5%
+scan shift                      FAIL                PASS
+==============================  ==================  ==================  ============
+
+The ECO's sign-off gave::
+
+    SIGNOFF PASS prc_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Scan shift traced 19 chains of 18,938 flops with 10 held out and passed (``SCAN-SHIFT PASS``; the longest chain 10.0% over the mean, at the 10% limit). Flat timing passed in both modes at both corners with the budget check; the lowest budget margins left are 3.9 ps (``wgt`` of g3 and g6, FF, earliest), 5.6 ps (``rst_n`` of g7, FF) and 6.9 ps (``scan_in`` of g7, FF).
