@@ -25,9 +25,12 @@ if {$mode ni {func shift}} {
 
 # libraries
 # The SDC finds its reference register through the clock gates, so the
-# sequential views lose the gates' SE condition as in flat timing.
+# sequential views lose the gates' SE condition as in flat timing. Each
+# mode writes its copies to a folder of its own, since the modes' sessions
+# run side by side.
 suppress_msg 1212
-file mkdir [file dirname $out_file]
+set lib_copies [file dirname $out_file]/libs_$mode
+file mkdir $lib_copies
 foreach flavour {L R SL} {
   foreach {family date suffix} {AO 211120 .lib.gz INVBUF 220122 .lib.gz OA 211120 .lib.gz
                                 SEQ 220123 .lib SIMPLE 211120 .lib.gz} {
@@ -39,7 +42,7 @@ foreach flavour {L R SL} {
       if {[regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text] == 0} {
         error "slice_budgets: no clock gate condition found in $lib"
       }
-      set lib [file dirname $out_file]/[file tail $lib]
+      set lib $lib_copies/[file tail $lib]
       set target [open $lib w]
       puts -nonewline $target $text
       close $target
