@@ -13,6 +13,8 @@ e22f9e6     stopped in routing  slice PASS; the top's detailed routing stopped c
 d0cfb2a     2 h 34 min        in one piece: slice PASS, top PASS, and every script passes
 7e30c76     stopped at the top  first run with the release 1.1 steps; slice PASS, top rebuilt equal to the 0b65d60 rebuild; stopped before the ECO steps
 a169c5d     4 h 04 min          in one piece with the release 1.1 steps: slice, top and ECO top PASS, every script passes on both tops, release bars pass
+245d5d3     stopped, slice      first run with the release 1.2 steps; stopped after 42 min to take the fix stage's budget step (eab3a73)
+eab3a73     4 h 11 min          in one piece with the release 1.2 steps: slice, top and ECO top PASS, release bars pass; ECO flat timing FAIL on a script race, passed when rerun at 2626bfb
 ==========  ==================  =========================================================================================
 
 Run at e22f9e6
@@ -152,3 +154,71 @@ The ECO's scan shift passed on all 19 chains (the longest 10.0% over the mean of
 
 The slice budget check that flat timing gained afterwards (``FLAT_BUDGETS=1``) was read on this run's flat sessions without being part of it. On the release 1.1 top it finds the scan output minimum missed as on release 1.0 (earliest -35.6 ps in g4 at SS, -27.5 ps at FF, against -10 ps) and the ``clk_en`` maximum of 300 ps missed by 0.6 ps in g5 at SS (300.6 ps; 295.2 ps on release 1.0), which the reroute moved. Both are setup and hold inside the slices' own margins, so flat timing's slack passes, but neither instance meets the constraint set as written.
 
+
+Run at 245d5d3
+--------------
+
+The first ``make signoff`` with the release 1.2 steps started at 18:15 UTC and was stopped at 18:57, in the slice stage, once a development reading of the 91de953 build showed ``clk_en`` of g5 and ``ant`` of g0 at 0.3 and 0.0 ps from their budgets, which the route could tip either way. The fix stage's budget step went in at eab3a73 (``runs/eco-1.2.rst``).
+
+Run at eab3a73
+--------------
+
+Started at 18:57 UTC in a fresh clone with an empty build folder, it ran in one piece and ended at 23:08 UTC::
+
+    signoff: four-state passed in 2 s
+    signoff: clock-gating passed in 6 s
+    signoff: signoff-slice passed in 642 s
+    signoff: scan-shift passed in 828 s
+    signoff: eco-layout passed in 2824 s
+    signoff: eco-four-state passed in 9 s
+    signoff: signoff-top passed in 3644 s
+    signoff: flat-timing passed in 424 s
+    signoff: targets passed in 1410 s
+    signoff: handoff passed in 155 s
+    signoff: eco-scan-shift passed in 891 s
+    signoff: eco-signoff passed in 1318 s
+    signoff: eco-flat-timing FAILED in 434 s, see build/signoff_steps/eco-flat-timing.log
+    signoff: eco-targets passed in 1480 s
+    signoff: eco-release passed in 1708 s
+    signoff: eco-handoff passed in 94 s
+    signoff: failed: eco-flat-timing
+
+The top was routed with the router's passes at 10,892, 1,198, 810, 33 and 0 violations, as in every rebuild since 0b65d60, and release 1.0's top gave SIGNOFF PASS with its released figures (+5.43 ps setup at SS, +11.62 ps hold at FF). The ECO stage repeated the development build at eab3a73 exactly (the same fix-stage log lines, 265 budget swaps, and the same routed picture). Its sign-off and the release bars::
+
+    SIGNOFF PASS prc_top-eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+    SIGNOFF PASS prc_top-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The ECO's flat timing stopped before its sessions were read::
+
+    Error: 164 .../build/flat_eco/budgets/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib line 12988, syntax error
+    ERROR budgets: no build/flat_eco/budgets/func.txt
+    FLAT TIMING ERROR
+
+Under ``make -j`` the func and shift budget sessions wrote their Liberty copies to the same folder, and one read a copy that the other was writing; the development builds had run them one after the other. At 2626bfb each mode has its own folder. ``make eco-flat-timing`` at 2626bfb on this run's build (a clone at 2626bfb with its build folder linked to the run's) then passed, at 22:57, before the run's ``eco-handoff`` step collected the flat reports::
+
+    No violations.
+    FLAT TIMING PASS
+
+Its summary is the same as the development build's line for line (``runs/eco-1.2.rst``): setup +6.2 ps (SS), hold +4.1 ps (FF, at the ``meas_data`` inputs), every slice port group of every instance inside constraint set version 2, the least margins 3.9 ps (``wgt`` earliest, g3 and g6, FF) and 5.6 ps (``rst_n`` earliest, g7, FF), the scan outputs' earliest figure 15.4 to 30.9 ps at FF and 38.1 to 75.1 ps at SS.
+
+==============================  ==============  ==============  ============
+Figure                          release 1.1     release 1.2     limit
+==============================  ==============  ==============  ============
+setup slack (SS)                +6.48 ps        +6.24 ps        0
+hold slack (FF)                 +8.93 ps        +9.74 ps        0
+flat setup (SS)                 +6.5 ps         +6.2 ps         0
+flat hold (FF)                  +3.6 ps         +4.1 ps         0
+port skew                       42.6 ps         42.7 ps         45.2 ps
+clock slew (TT)                 42.3 ps         42.3 ps         60 ps
+clock skew                      97.8 ps         96.1 ps
+static IR drop                  1.72%           1.72%           2.5%
+power (TT)                      221.51 mW       221.51 mW
+wire length                     347,411 um      347,513 um
+cells added, removed, moved     1,512, 12, 0    1,528, 12, 0    own goals 1,600 added, 0 moved
+cells resized                   6               274
+nets rerouted (sign-off)        25,844          25,784          own goal 36,800
+idle power                      1.89%           1.89%           15%
+SLVT share, top                 0.53%           1.29%           28%
+==============================  ==============  ==============  ============
+
+The ECO's scan shift passed (19 chains, 18,938 flops, 10 held out, the longest chain 10.0% over the mean), its targets passed (latency 20 cycles in all eight, channels 4.032 um), and the ``prc_top-eco`` rows of ``runs/signoff.csv`` come from this run (``--record``). The run's ``make signoff`` ended with a failed step, so release 1.2 waits for one run in one piece at 2626bfb or later. The machine also ran the development build's route (12 threads, until 19:07), its sign-off (6 jobs, niced) and flat timing until 20:10, and the flat timing rerun from 22:49.

@@ -171,7 +171,7 @@ Run 8: hold repaired to 25 ps, post-route swaps
 
 Place (``make eco-place``, 4 minutes): the same 60 start-net and 15 scan enable buffers; hold repaired to 25 ps on the new endpoints and the moved scan inputs with 285 delay cells (run 7: 104 at 15 ps); new paths at +30.8 ps of setup and +25.0 ps of hold at the estimate.
 
-Route and fix (``make eco-route``, 12 threads, 79.5 minutes with the fix, report and GDS): 12,598, 1,534, 1,004, 24, 4, 4 and 0 violations in seven passes, 65.1 minutes of detailed routing. The fix stage read the new paths at +12.6 ps of setup and +4.4 ps of hold on the flow's extraction, swapped 16 new gates one threshold faster (setup +28.4 ps) and 20 new cells one slower (hold +15.2 ps), and found no path under 3 ps of setup, so no start gate was swapped; the least hold of all paths read +5.2 ps at the fast corner. The flow's final report: setup +6.48 ps, no negative slack. Record: 1,512 cells added (goal at most 1,600), 12 removed, 0 resized, 0 moved, 50 clock leaves, 36,198 nets rerouted (goal at most 36,800), chains as in run 7. Added by kind: 285 HB1xp67, 196 SDFHx1, 171 INVx1, 152 BUFx2, 90 NAND2x1, 66 AND2x2, 55 AO21x1, 54 NOR2x1, 50 BUFx24 (leaves), 42 AND3x1, 41 OA211x2, 40 XNOR2x2, 40 AO22x1, 36 OR3x1 and fewer of the rest. ``runs/prc_top_eco_routed.png`` is its layout.
+Route and fix (``make eco-route``, 12 threads, 79.5 minutes with the fix, report and GDS): 12,598, 1,534, 1,004, 24, 4, 4 and 0 violations in seven passes, 65.1 minutes of detailed routing. The fix stage read the new paths at +12.6 ps of setup and +4.4 ps of hold on the flow's extraction, swapped 16 new gates one threshold faster (setup +28.4 ps) and 20 new cells one slower (hold +15.2 ps), and found no path under 3 ps of setup, so no start gate was swapped; the least hold of all paths read +5.2 ps at the fast corner. The flow's final report: setup +6.48 ps, no negative slack. Record: 1,512 cells added (goal at most 1,600), 12 removed, 0 resized, 0 moved, 50 clock leaves, 36,198 nets rerouted (goal at most 36,800), chains as in run 7. Added by kind: 285 HB1xp67, 196 SDFHx1, 171 INVx1, 152 BUFx2, 90 NAND2x1, 66 AND2x2, 55 AO21x1, 54 NOR2x1, 50 BUFx24 (leaves), 42 AND3x1, 41 OA211x2, 40 XNOR2x2, 40 AO22x1, 36 OR3x1 and fewer of the rest. ``runs/prc_top_eco_routed.png`` showed its layout until release 1.2's replaced it.
 
 Sign-off of run 8 (``make eco-signoff``, 10 jobs) was stopped after 25 minutes with routing and LVS failed: sign-off's routing check found 17,414 Min_Area violations on M2, 1,997 Corner_Spacing on M3 and more, and LVS five database wires missing from the GDS, because the fix stage had written the database after ``extract_parasitics``, which drops the router's patches. Every other check that had finished passed: slack (setup +6.48 ps at SS on ``u_input/slot_tick`` to ``u_weightgen/flip_count[15]``, hold +4.07 ps at FF on ``meas_data[6]`` to ``u_tracker/meas_angle[6]``, both start paths), electrical, frozen, crossings, equivalence, clocks, gatesim, power (221.5 mW), IR, mutants, coverage, bench. On sign-off's own extraction, read with ``eco/eco_procs.tcl``'s endpoint list (445 new endpoints, the 14 moved scan inputs among them), the new paths had +28.4 ps of setup at SS (``u_tracker/state[7]``) and +15.2 ps of hold at FF (``u_apb_regs/cfg_meas_gate[24]``'s scan input). Scan shift (``make eco-scan-shift``) passed on the routed netlist. The fix stage now writes its swaps to a list, and ``eco/eco_fix_apply.tcl`` makes them on the routed database in a session with no extraction; run again so, it made the same 36 swaps.
 
