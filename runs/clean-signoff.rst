@@ -15,6 +15,7 @@ d0cfb2a     2 h 34 min        in one piece: slice PASS, top PASS, and every scri
 a169c5d     4 h 04 min          in one piece with the release 1.1 steps: slice, top and ECO top PASS, every script passes on both tops, release bars pass
 245d5d3     stopped, slice      first run with the release 1.2 steps; stopped after 42 min to take the fix stage's budget step (eab3a73)
 eab3a73     4 h 11 min          in one piece with the release 1.2 steps: slice, top and ECO top PASS, release bars pass; ECO flat timing FAIL on a script race, passed when rerun at 2626bfb
+f5d170d     3 h 55 min          in one piece with the release 1.2 steps: slice, top and ECO top PASS, every script passes on both tops, release bars pass
 ==========  ==================  =========================================================================================
 
 Run at e22f9e6
@@ -222,3 +223,42 @@ SLVT share, top                 0.53%           1.29%           28%
 ==============================  ==============  ==============  ============
 
 The ECO's scan shift passed (19 chains, 18,938 flops, 10 held out, the longest chain 10.0% over the mean), its targets passed (latency 20 cycles in all eight, channels 4.032 um), and the ``prc_top-eco`` rows of ``runs/signoff.csv`` come from this run (``--record``). The run's ``make signoff`` ended with a failed step, so release 1.2 waits for one run in one piece at 2626bfb or later. The machine also ran the development build's route (12 threads, until 19:07), its sign-off (6 jobs, niced) and flat timing until 20:10, and the flat timing rerun from 22:49.
+
+Run at f5d170d
+--------------
+
+Started at 23:54 UTC in a fresh clone with an empty build folder, with the budget sessions' fix of 2626bfb, it ran in one piece and ended at 03:49 UTC::
+
+    signoff: four-state passed in 1 s
+    signoff: clock-gating passed in 6 s
+    signoff: signoff-slice passed in 663 s
+    signoff: scan-shift passed in 902 s
+    signoff: eco-layout passed in 2758 s
+    signoff: eco-four-state passed in 8 s
+    signoff: signoff-top passed in 3537 s
+    signoff: flat-timing passed in 417 s
+    signoff: targets passed in 1321 s
+    signoff: handoff passed in 158 s
+    signoff: eco-scan-shift passed in 1111 s
+    signoff: eco-signoff passed in 1591 s
+    signoff: eco-flat-timing passed in 528 s
+    signoff: eco-targets passed in 1681 s
+    signoff: eco-release passed in 1912 s
+    signoff: eco-handoff passed in 101 s
+    signoff: every step passed
+
+The slice gave SIGNOFF PASS (27 checks) and release 1.0's top SIGNOFF PASS (28 checks) with their released figures (slice +15.9 ps and +13.2 ps; top +5.43 ps setup at SS, +11.62 ps hold at FF). The routed release 1.0 top and the routed ECO top have the same DEF, header lines aside, as the run at eab3a73, and the ECO's figures are the same to the last digit: setup +6.24 ps (SS), hold +9.74 ps (FF), 1,528 cells added, 12 removed, 274 resized, none moved, 25,784 nets rerouted, wire 347,513 um, 221.51 mW. ``--record`` wrote the same ``prc_top-eco`` rows of ``runs/signoff.csv`` as that run, so the file did not change. Its sign-off and the release bars::
+
+    SIGNOFF PASS prc_top-eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+    SIGNOFF PASS prc_top-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The ECO's flat timing, with both budget sessions side by side under ``make -j``, passed with the summary of the rerun at 2626bfb line for line::
+
+    session    setup ps   viol   hold ps   viol
+    func_SS         6.2      0      10.9      0
+    func_FF       130.7      0       4.1      0
+    shift_SS      534.4      0      10.9      0
+    shift_FF      669.6      0       4.1      0
+    FLAT TIMING PASS
+
+Every slice port group of every instance is inside constraint set version 2; the least margins are 3.9 ps (``wgt`` earliest, g3 and g6, FF) and 5.6 ps (``rst_n`` earliest, g7, FF), and the scan outputs' earliest figure is 15.4 to 30.9 ps at FF and 38.1 to 75.1 ps at SS in both modes. Scan shift on the ECO's top traced 19 chains (longest 1,096 flops, 10.0% over the mean, at the 10% limit) and every slice's root gate passed its shift pulses asleep. The targets passed (SLVT 1.29% of the top's cells, idle power 1.89%, 2.942 of 155.707 mW, latency 20 cycles in all eight), and the hand-off collected 55 files and the manifest. This run is release 1.2 (``runs/release-1.2.rst``).

@@ -126,4 +126,4 @@ The ECO's sign-off gave::
 
 Scan shift traced 19 chains of 18,938 flops with 10 held out and passed (``SCAN-SHIFT PASS``; the longest chain 10.0% over the mean, at the 10% limit). Flat timing passed in both modes at both corners with the budget check; the lowest budget margins left are 3.9 ps (``wgt`` of g3 and g6, FF, earliest), 5.6 ps (``rst_n`` of g7, FF) and 6.9 ps (``scan_in`` of g7, FF).
 
-The clean ``make signoff`` at eab3a73 repeated this build exactly (``runs/clean-signoff.rst``); ``runs/prc_top_eco_routed.png`` is its routed layout.
+The clean ``make signoff`` runs at eab3a73 and f5d170d repeated this build exactly (``runs/clean-signoff.rst``; the two runs' routed ECO tops have the same DEF, header lines aside); ``runs/prc_top_eco_routed.png`` is that routed layout.
