@@ -40,7 +40,7 @@ clean run, ECO top           a169c5d     ECO, GDS         +6.5         0        
 ECO 1.2 (development)        91de953     ECO, GDS         +5.5         0           +9.9       0         0          SIGNOFF PASS, flat budgets pass; scan shift FAIL
 ECO 1.2 (development)        eab3a73     ECO, GDS         +6.2         0           +9.7       0         0          SIGNOFF PASS, budget step, scan shift and flat pass
 clean run, ECO top           eab3a73     ECO, GDS         +6.2         0           +9.7       0         0          SIGNOFF PASS, release 1.2; flat rerun at 2626bfb
-clean run, ECO top           f5d170d     ECO, GDS         +6.2         0           +9.7       0         0          SIGNOFF PASS, release 1.2 in one piece
+clean run, ECO top           f5d170d     ECO, GDS         +6.2         0           +9.7       0         0          SIGNOFF PASS in one piece, without the snapshot mend
 ===========================  ==========  ===============  ===========  ==========  =========  ========  =========  ===================================
 
 Records
@@ -63,7 +63,6 @@ Records
 - ``clean-signoff.rst``: the clean ``make signoff`` invocations.
 - ``release-1.0.rst``: release 1.0 and its ``--release`` verdicts.
 - ``release-1.1.rst``: release 1.1 and its ``--release`` verdict.
-- ``release-1.2.rst``: release 1.2 and its ``--release`` verdict.
 - ``eco-1.2.rst``: release 1.2's APB reset mend and scan output delay step, the slice budget check and the fix stage's budget step, and the development builds at 91de953 and eab3a73.
 - ``flat-timing-after.rst``: flat timing with constraint set version 2, per-instance slack after the revision beside the before table.
 - ``top-west-end.rst``: the top's detailed routing at the west end of the spine, and the clock check of the first routed top with that fix.

@@ -15,7 +15,7 @@ d0cfb2a     2 h 34 min        in one piece: slice PASS, top PASS, and every scri
 a169c5d     4 h 04 min          in one piece with the release 1.1 steps: slice, top and ECO top PASS, every script passes on both tops, release bars pass
 245d5d3     stopped, slice      first run with the release 1.2 steps; stopped after 42 min to take the fix stage's budget step (eab3a73)
 eab3a73     4 h 11 min          in one piece with the release 1.2 steps: slice, top and ECO top PASS, release bars pass; ECO flat timing FAIL on a script race, passed when rerun at 2626bfb
-f5d170d     3 h 55 min          in one piece with the release 1.2 steps: slice, top and ECO top PASS, every script passes on both tops, release bars pass
+f5d170d     3 h 55 min          in one piece with the release 1.2 steps: slice, top and ECO top PASS, every script passes on both tops, release bars pass; before the snapshot mend
 ==========  ==================  =========================================================================================
 
 Run at e22f9e6
@@ -261,4 +261,4 @@ The ECO's flat timing, with both budget sessions side by side under ``make -j``,
     shift_FF      669.6      0       4.1      0
     FLAT TIMING PASS
 
-Every slice port group of every instance is inside constraint set version 2; the least margins are 3.9 ps (``wgt`` earliest, g3 and g6, FF) and 5.6 ps (``rst_n`` earliest, g7, FF), and the scan outputs' earliest figure is 15.4 to 30.9 ps at FF and 38.1 to 75.1 ps at SS in both modes. Scan shift on the ECO's top traced 19 chains (longest 1,096 flops, 10.0% over the mean, at the 10% limit) and every slice's root gate passed its shift pulses asleep. The targets passed (SLVT 1.29% of the top's cells, idle power 1.89%, 2.942 of 155.707 mW, latency 20 cycles in all eight), and the hand-off collected 55 files and the manifest. This run is release 1.2 (``runs/release-1.2.rst``).
+Every slice port group of every instance is inside constraint set version 2; the least margins are 3.9 ps (``wgt`` earliest, g3 and g6, FF) and 5.6 ps (``rst_n`` earliest, g7, FF), and the scan outputs' earliest figure is 15.4 to 30.9 ps at FF and 38.1 to 75.1 ps at SS in both modes. Scan shift on the ECO's top traced 19 chains (longest 1,096 flops, 10.0% over the mean, at the 10% limit) and every slice's root gate passed its shift pulses asleep. The targets passed (SLVT 1.29% of the top's cells, idle power 1.89%, 2.942 of 155.707 mW, latency 20 cycles in all eight), and the hand-off collected 55 files and the manifest. Release 1.2 also takes the status snapshot mend in its ECO patch, so this run is not the release's record: the release needs one clean run with that mend in.
