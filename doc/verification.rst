@@ -19,6 +19,7 @@ Line                                        Meaning
 ``M edge data``                             offer a measurement from that edge on, until it transfers; a later ``M`` waits for the one before
 ``W edge addr data err``                    APB write, started at the first ``apb_clk`` edge after that core edge and after the APB operation before; ``apb_pslverr`` must equal err
 ``R edge addr data mask err``               APB read; ``apb_prdata & mask`` must equal ``data & mask``
+``S edge 048 err``                           APB read of ``MEAS_COUNT`` (ECO bench only), checked by the bench's age rule below, not against the model
 ``P edge addr mask value limit``            APB reads until ``apb_prdata & mask`` equals value, at most limit reads (decimal)
 ``X edge C length``                         assert ``core_rst_n`` 0.3 ns after that edge for length core cycles
 ``X edge A length``                         assert ``apb_rst_n`` 0.3 ns after that core edge for length ``apb_clk`` cycles
@@ -52,7 +53,7 @@ reset_both       both resets together, at their minimum lengths, from a running 
 Release 1.1 bench
 ~~~~~~~~~~~~~~~~~
 
-The ECO's bench is the same testbench on the patched sources (``make eco-src`` writes them into ``build/eco/src``, ``designs/prc_top_eco.json`` runs them). The bench allows twelve runs, so ``after_reset`` and ``apb`` play as one run, ``after_reset_apb``: after the release 1.0 ``after_reset`` case, a core reset of 39 cycles and an APB reset of 8 cycles repeat the first reset, and the ``apb`` case follows 700 edges later. Its probes of undefined addresses moved from 0x030 and 0x058, which release 1.1 defines, to 0x034 and 0x05C. Likewise ``reset_both`` and a new case of APB resets that end first play as one run, ``reset_both_apb_first``, behind the same repeated reset. The other nine cases are those of release 1.0, byte for byte.
+The ECO's bench is the same testbench on the patched sources (``make eco-src`` writes them into ``build/eco/src``, ``designs/prc_top_eco.json`` runs them). The bench allows twelve runs, so ``after_reset`` and ``apb`` play as one run, ``after_reset_apb``: after the release 1.0 ``after_reset`` case, a core reset of 39 cycles and an APB reset of 8 cycles repeat the first reset, and the ``apb`` case follows 700 edges later. Its probes of undefined addresses moved from 0x030 and 0x058, which release 1.1 defines, to 0x034 and 0x05C. Likewise ``reset_both`` and a new case of APB resets that end first play as one run, ``reset_both_apb_first``, behind the same repeated reset. Release 1.2's patch adds to ``reset_apb`` an APB reset of 200 ``apb_clk`` cycles while measurements are offered every 13 edges, with 16 ``MEAS_COUNT`` reads back to back from one that waits through the release, and 4 more 600 edges later. These are ``S`` lines, whose value the model cannot give: the bench counts the measurements it has transferred since the last core reset, and an ``S`` read must give 0 or a count that it held within the last 68 ``apb_clk`` cycles (the interface's 64, and 4 for the read's own register and the count's place in the tracker). On release 1.1's snapshot logic the run fails (``MEAS_COUNT`` 34 where the last 68 cycles held 92 to 121). The other eight cases are those of release 1.0, byte for byte.
 
 ====================  ==========================================================================
 Run                   What it shows

@@ -8,7 +8,7 @@ Both levels are signed off: one clean `make signoff` from an empty build folder 
 
 **Release 1.1 is signed off** (`runs/release-1.1.rst`). It adds the tracker's innovation gate (`MEAS_GATE` at 0x030, `GATE_COUNT` at 0x058, a run of outliers per track with reseeding; interface document) as an ECO on release 1.0's routed top, with release 1.0's RTL, scripts and database unchanged. One clean `make signoff` at commit a169c5d (4 h 04 min on 15 cores, `runs/clean-signoff.rst`) rebuilt both levels and release 1.0's top with its released figures, applied the ECO (1,512 cells added, 12 removed, 6 resized for hold, none moved; every signal net rerouted clean), and gave **SIGNOFF PASS** for the ECO's top (`signoff/prc_top_eco.toml`): setup +6.48 ps at SS and hold +8.93 ps at FF, flat timing +6.5 ps and +3.6 ps, port skew 42.6 ps, IR 1.72%, 221.5 mW. Scan shift, four-state, targets, flat timing and hand-off passed on the ECO's top in the same run, and so did `signoff run --release` on its build. Release 1.1 is rebuilt from a169c5d.
 
-**Release 1.2's layout passes sign-off; the release is not yet recorded.** It brings two repairs to the routed top in one ECO layout, on top of release 1.1's patches, again from release 1.0's routed top. The APB side's copy of the core reset no longer takes the APB reset, so `STATUS` bit 1 and the refusal of a `COMMIT` write hold from the first transfer after an APB reset that ends inside a core reset (`eco/rtl_apb_reset.patch`, bench run `reset_both_apb_first`, which fails on release 1.1's RTL). Delay cells on the top's side of the slices' scan output links bring the top's earliest figure there back inside constraint set version 2 (releases 1.0 and 1.1: -26.8 and -27.5 ps at FF in g4, against the 0 ps that the minimum of -10 ps needs), and the fix stage keeps every other slice pin inside the set by threshold swaps. Flat timing now holds every slice port group of every instance to the set (`FLAT_BUDGETS=1`). One clean `make signoff` at commit f5d170d (3 h 55 min on 15 cores, `runs/clean-signoff.rst`) ran in one piece: it rebuilt both levels and release 1.0's top with its released figures, applied the ECO (1,528 cells added, 12 removed, 274 resized, none moved; every signal net rerouted clean) and gave **SIGNOFF PASS** for the ECO's top (`signoff/prc_top_eco.toml`): setup +6.24 ps at SS and hold +9.74 ps at FF, flat timing +6.2 ps and +4.1 ps with every slice port group inside the set (scan outputs' earliest figure +15.4 ps at FF and +38.1 ps at SS or more), port skew 42.7 ps, IR 1.72%, 221.5 mW. Scan shift, four-state, targets, flat timing and hand-off passed on the ECO's top in the same run, and so did `signoff run --release` on its build (SIGNOFF PASS, 30 checks). Release 1.2 also takes the mend of the status snapshots after a long APB reset (the first copy after an APB reset of more than about 55 cycles is as old as the reset), in its ECO patch and the same layout, so its clean run and release record are open until that is in (`signoff/pending`). Release 1.1 is rebuilt from a169c5d.
+**Release 1.2's layout passes sign-off; the release is not yet recorded.** It brings two repairs to the routed top in one ECO layout, on top of release 1.1's patches, again from release 1.0's routed top. The APB side's copy of the core reset no longer takes the APB reset, so `STATUS` bit 1 and the refusal of a `COMMIT` write hold from the first transfer after an APB reset that ends inside a core reset (`eco/rtl_apb_reset.patch`, bench run `reset_both_apb_first`, which fails on release 1.1's RTL). Delay cells on the top's side of the slices' scan output links bring the top's earliest figure there back inside constraint set version 2 (releases 1.0 and 1.1: -26.8 and -27.5 ps at FF in g4, against the 0 ps that the minimum of -10 ps needs), and the fix stage keeps every other slice pin inside the set by threshold swaps. Flat timing now holds every slice port group of every instance to the set (`FLAT_BUDGETS=1`). One clean `make signoff` at commit f5d170d (3 h 55 min on 15 cores, `runs/clean-signoff.rst`) ran in one piece: it rebuilt both levels and release 1.0's top with its released figures, applied the ECO (1,528 cells added, 12 removed, 274 resized, none moved; every signal net rerouted clean) and gave **SIGNOFF PASS** for the ECO's top (`signoff/prc_top_eco.toml`): setup +6.24 ps at SS and hold +9.74 ps at FF, flat timing +6.2 ps and +4.1 ps with every slice port group inside the set (scan outputs' earliest figure +15.4 ps at FF and +38.1 ps at SS or more), port skew 42.7 ps, IR 1.72%, 221.5 mW. Scan shift, four-state, targets, flat timing and hand-off passed on the ECO's top in the same run, and so did `signoff run --release` on its build (SIGNOFF PASS, 30 checks). Release 1.2 also takes the mend of the status snapshots after a long APB reset (the first copy after an APB reset of more than about 55 cycles was as old as the reset): the APB side now acknowledges the first handshake after an APB reset without a copy (`eco/rtl_apb_reset.patch`), and the bench's `reset_apb` run reads `MEAS_COUNT` back to back through a 200-cycle APB reset and fails without the mend (doc/verification.rst). That mend is in the ECO's sources and bench, but the ECO layout has not been built with it, so the release's layout, sign-off, clean run and record are open (`signoff/pending`). Release 1.1 is rebuilt from a169c5d.
 
 ## Targets
 
@@ -88,7 +88,7 @@ It runs the model's unit tests, checks the generated cases and sine table, runs 
 
 ## Open
 
-- Release 1.2: the status snapshot mend (the first `MEAS_COUNT` to `GATE_COUNT` copy after an APB reset of more than about 55 cycles is as old as the reset, against the interface's 64 `apb_clk` cycles) goes into its ECO patch; then one clean `make signoff` in one piece with it, and the release record (`signoff/pending`).
+- Release 1.2: the status snapshot mend is in the ECO patch and its bench run passes (and fails without it), but the ECO layout with it, its sign-off (with flat timing, scan shift, four-state on the netlist and targets), one clean `make signoff` in one piece and the release record have not run (`signoff/pending`). The figures above are those of the layout without it.
 - Releases 1.0 and 1.1 miss constraint set version 2 at the slices' scan outputs (earliest figure down to -35.6 ps at SS in g4, against a minimum of -10 ps) and release 1.1 also at `clk_en` of g5 (0.6 ps over 300 ps at SS). Their flat slack passes only because the slice as built holds and sets up those pins better than the set asks; a slice rebuilt to just meet the set could miss hold there. Release 1.2 is the repair.
 - Release 1.2's least margins to the slice constraint set are 3.9 ps (`wgt` earliest, g3 and g6, FF) and 5.6 ps (`rst_n` earliest, g7, FF). The fix stage reads these margins through the slice views, which put them up to 10 ps off flat timing's, so it aims at 8 ps (31 ps at an output's maximum) and could only lift the `wgt` pins from 1.4 to 3.9 ps with one threshold step on their inverters (`runs/eco-1.2.rst`).
 - The ECOs of releases 1.1 and 1.2 reroute every signal net, so the start's own paths move: hold at FF +9.74 ps in release 1.2 (+8.93 ps in 1.1) against +11.62 ps in release 1.0, and the least flat hold +4.1 ps (1.1: +3.6 ps) at an input (`runs/eco-gate.rst`, `runs/eco-1.2.rst`).
