@@ -1,7 +1,7 @@
-Release 1.2 ECO: APB reset and scan output links
-================================================
+Release 1.2 ECO: APB reset, status snapshots and scan output links
+=================================================================
 
-Release 1.2 is one ECO on release 1.0's routed top with release 1.1's patches and two repairs. Neither changes release 1.0's RTL or scripts.
+Release 1.2 is one ECO on release 1.0's routed top with release 1.1's patches and three repairs. None changes release 1.0's RTL or scripts.
 
 STATUS bit 1 after an APB reset
 -------------------------------
@@ -13,6 +13,17 @@ In ``prc_apb_regs`` the synchronizer ``u_core_reset_apb`` was cleared by the APB
     BENCH FAIL APB line 371 (edge 34375, 0x008): read 00000003, expected 00000002 under mask ffffffff
 
 With the mend the patched bench passes (16 of 16 items, 32 s) and so does the four-state run. The netlist patcher finds the two synchronizer flops' D inputs changed beside release 1.1's 41 endpoints.
+
+Status snapshots after a long APB reset
+---------------------------------------
+
+The core's side of the snapshot handshake (``status_capture``, ``status_request``, ``status_hold``) is reset only by ``core_rst_n``. While an APB reset holds ``status_ack`` low, the core keeps the snapshot it has taken and waits with its request high, and after the release ``status_copy`` loaded that snapshot, as old as the reset. ``eco/rtl_apb_reset.patch`` adds ``status_armed`` on the APB side, cleared by the APB reset and set by the first ``status_copy``, and ``status_apb`` takes ``status_hold`` only once it is set: the first handshake after an APB reset is acknowledged without a copy. The other crossings were read for a value held through the other domain's reset. A pending commit is ended by ``core_in_reset``, and the commit and status acknowledges follow their requests within a few cycles, so none holds one.
+
+The bench gained ``S`` lines, ``MEAS_COUNT`` reads that the bench checks for age from its own count of transferred measurements (0, or a count held within the last 68 ``apb_clk`` cycles), and ``reset_apb`` reads 16 of them back to back through an APB reset of 200 cycles, with measurements offered every 13 edges. Run on the patched sources with only the ``status_armed`` term taken out of ``status_apb``'s reset (``signoff run --only design,bench`` on the development checkout), it fails::
+
+    fail run/test=reset_apb,cases=cases: BENCH FAIL APB line 779 (edge 35387, 0x048): MEAS_COUNT 34 is neither 0 nor a count of the last 68 apb_clk cycles (92 to 121)
+
+With the mend, ``make eco-bench`` passes (16 of 16 items) and so does ``make eco-four-state``. The netlist patcher then finds 233 changed endpoints (41 before) and one added register: the 192 ``status_apb`` flops' D logic is replaced, since their shared reset term changed, so the patch adds 1,287 cells and removes 210 (1,100 and 12 before). With the repair cells of the last build that comes to about 1,715 cells added at sign-off, over the own goal of 1,600 in ``signoff/prc_top_eco.toml``. A development layout at 3212671, on a copy of the clean run's build, placed the patch with new paths at +7.7 ps setup (one under the own 20 ps) and +25.1 ps hold on the placement estimate (207 hold cells, 286 before). It was stopped in detailed routing at 1,461 violations after the second pass, since a bare ``make eco-layout`` routes on ``PRC_TOP_CORES`` = 4 threads where ``make signoff`` gives it 12; the route, fix stage and sign-off with the mend have not run.
 
 Scan output links
 -----------------
