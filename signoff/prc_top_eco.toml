@@ -113,13 +113,20 @@ output_ns = [0.0, 0.1]
 # run 7 lost up to 14 ps of hold from placement to routing: its estimate is
 # 285 delay cells (run 7: 104), so 1,100 + 75 + 50 leaves + 285 + 30 of
 # repair is about 1,540 cells, at most 1,600. The nets stay within 36,800.
+# Raised again for the status snapshot mend, whose patch is 1,287 cells
+# (1,100 before): the reset term shared by the 192 status copy flops
+# changed, and netlist_patch.py rebuilds every endpoint whose function
+# changed instead of rewiring the shared term, so each copy flop's input
+# gate is replaced. The place stage's estimate is 207 delay cells, so
+# 1,287 + 75 + 50 leaves + 207 + 60 of repair is about 1,680 cells, at
+# most 1,800. The nets stay within 36,800.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1600
+max = 1800
 
 [[goal]]
 figure = "nets_rerouted"
