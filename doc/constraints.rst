@@ -127,7 +127,7 @@ ant_*       450     415.6 (g4)         410     -10     24.0 (g2)         -10
 scan_out    450     388.0 (g0)         390     -10     33.8 (g3)         -10
 ==========  ======  =================  ======  ======  ================  ======
 
-For an output the budget is the latest figure less the uncertainty, plus about 20 ps. The minimum of -10 ps stays. At ``scan_out`` the top holds it with delay cells on its side of each link, since the chains continue into the spine flops nearest the slices' scan outputs and the links alone left the earliest figure at -26.8 ps (g4, FF) in releases 1.0 and 1.1. With them, release 1.2's flat timing gives 15.4 to 30.9 ps at FF and 38.1 to 75.1 ps at SS, in every instance and both modes (the clean run at f5d170d, ``runs/clean-signoff.rst``). Release 1.2's fix stage also swaps thresholds on the top's side wherever a slice pin comes within a few ps of its budget after routing, and its flat timing holds every port group of every instance to this set.
+For an output the budget is the latest figure less the uncertainty, plus about 20 ps. The minimum of -10 ps stays. At ``scan_out`` the top holds it with delay cells on its side of each link, since the chains continue into the spine flops nearest the slices' scan outputs and the links alone left the earliest figure at -26.8 ps (g4, FF) in releases 1.0 and 1.1. With them, release 1.2's flat timing gives 14.4 to 36.3 ps at FF and 36.7 to 84.2 ps at SS, in every instance and both modes (the clean run at e8ea048, ``runs/clean-signoff.rst``). Release 1.2's fix stage also swaps thresholds on the top's side wherever a slice pin comes within a few ps of its budget after routing, and its flat timing holds every port group of every instance to this set.
 
 In shift mode the top gives the tester 3,000 ps at its own ports, so the slice sees that much more. The maxima there are 3,400 ps for ``scan_in`` (3,376.1 ps latest), 3,290 ps for ``scan_out`` (3,288.0 ps) and 3,050 ps for ``ant_*`` (3,055.6 ps), and ``scan_en`` and ``test_mode`` keep 3,000 ps. Every other port has the same budget in both modes.
 

@@ -41,6 +41,8 @@ ECO 1.2 (development)        91de953     ECO, GDS         +5.5         0        
 ECO 1.2 (development)        eab3a73     ECO, GDS         +6.2         0           +9.7       0         0          SIGNOFF PASS, budget step, scan shift and flat pass
 clean run, ECO top           eab3a73     ECO, GDS         +6.2         0           +9.7       0         0          SIGNOFF PASS, release 1.2; flat rerun at 2626bfb
 clean run, ECO top           f5d170d     ECO, GDS         +6.2         0           +9.7       0         0          SIGNOFF PASS in one piece, without the snapshot mend
+ECO 1.2 (development)        3212671     ECO, GDS         +8.5         0           +6.8       0         0          FAIL: cells added 1,815 over 1,800, wire moved from record
+clean run, ECO top           e8ea048     ECO, GDS         +8.5         0           +6.8       0         0          SIGNOFF PASS in one piece, release 1.2 with the snapshot mend
 ===========================  ==========  ===============  ===========  ==========  =========  ========  =========  ===================================
 
 Records
@@ -63,7 +65,7 @@ Records
 - ``clean-signoff.rst``: the clean ``make signoff`` invocations.
 - ``release-1.0.rst``: release 1.0 and its ``--release`` verdicts.
 - ``release-1.1.rst``: release 1.1 and its ``--release`` verdict.
-- ``eco-1.2.rst``: release 1.2's APB reset mend and scan output delay step, the slice budget check and the fix stage's budget step, and the development builds at 91de953 and eab3a73.
+- ``eco-1.2.rst``: release 1.2's APB reset and status snapshot mends and scan output delay step, the slice budget check and the fix stage's budget step, and the development builds at 91de953, eab3a73 and 3212671.
 - ``flat-timing-after.rst``: flat timing with constraint set version 2, per-instance slack after the revision beside the before table.
 - ``top-west-end.rst``: the top's detailed routing at the west end of the spine, and the clock check of the first routed top with that fix.
 - ``eco-gate.rst``: release 1.1's innovation gate as an ECO on the routed top: the patcher's versions and the ECO runs.

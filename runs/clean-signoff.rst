@@ -10,12 +10,13 @@ e74c128     stopped at the top  slice PASS; ORFS ``finish`` cannot start the top
 479b084     stopped at the top  ORFS under ``make -j4`` found no rule for ``2_1_floorplan.sdc`` (ORFS now runs with ``-j1``)
 e22f9e6     stopped in routing  slice PASS; the top's detailed routing stopped converging and was stopped at pass 20
 155622c     2 h 25 min          in one piece: slice PASS, top FAIL, scan shift and flat timing FAIL; targets and hand-off pass
-d0cfb2a     2 h 34 min        in one piece: slice PASS, top PASS, and every script passes
+d0cfb2a     2 h 34 min          in one piece: slice PASS, top PASS, and every script passes
 7e30c76     stopped at the top  first run with the release 1.1 steps; slice PASS, top rebuilt equal to the 0b65d60 rebuild; stopped before the ECO steps
 a169c5d     4 h 04 min          in one piece with the release 1.1 steps: slice, top and ECO top PASS, every script passes on both tops, release bars pass
 245d5d3     stopped, slice      first run with the release 1.2 steps; stopped after 42 min to take the fix stage's budget step (eab3a73)
 eab3a73     4 h 11 min          in one piece with the release 1.2 steps: slice, top and ECO top PASS, release bars pass; ECO flat timing FAIL on a script race, passed when rerun at 2626bfb
 f5d170d     3 h 55 min          in one piece with the release 1.2 steps: slice, top and ECO top PASS, every script passes on both tops, release bars pass; before the snapshot mend
+e8ea048     3 h 56 min          in one piece with the release 1.2 steps and the snapshot mend: slice, top and ECO top PASS, every script passes on both tops, release bars pass
 ==========  ==================  =========================================================================================
 
 Run at e22f9e6
@@ -262,3 +263,42 @@ The ECO's flat timing, with both budget sessions side by side under ``make -j``,
     FLAT TIMING PASS
 
 Every slice port group of every instance is inside constraint set version 2; the least margins are 3.9 ps (``wgt`` earliest, g3 and g6, FF) and 5.6 ps (``rst_n`` earliest, g7, FF), and the scan outputs' earliest figure is 15.4 to 30.9 ps at FF and 38.1 to 75.1 ps at SS in both modes. Scan shift on the ECO's top traced 19 chains (longest 1,096 flops, 10.0% over the mean, at the 10% limit) and every slice's root gate passed its shift pulses asleep. The targets passed (SLVT 1.29% of the top's cells, idle power 1.89%, 2.942 of 155.707 mW, latency 20 cycles in all eight), and the hand-off collected 55 files and the manifest. Release 1.2 also takes the status snapshot mend in its ECO patch, so this run is not the release's record: the release needs one clean run with that mend in.
+
+Run at e8ea048
+--------------
+
+Started at 07:09 UTC in a fresh clone with an empty build folder, with the status snapshot mend in the ECO patch, the frozen table of its layout and the cells-added goal of 1,850, it ran in one piece and ended at 11:06 UTC::
+
+    signoff: four-state passed in 1 s
+    signoff: clock-gating passed in 6 s
+    signoff: signoff-slice passed in 637 s
+    signoff: scan-shift passed in 830 s
+    signoff: eco-layout passed in 2988 s
+    signoff: eco-four-state passed in 8 s
+    signoff: signoff-top passed in 3708 s
+    signoff: flat-timing passed in 435 s
+    signoff: targets passed in 1425 s
+    signoff: handoff passed in 174 s
+    signoff: eco-scan-shift passed in 1037 s
+    signoff: eco-signoff passed in 1532 s
+    signoff: eco-flat-timing passed in 496 s
+    signoff: eco-targets passed in 1689 s
+    signoff: eco-release passed in 1938 s
+    signoff: eco-handoff passed in 98 s
+    signoff: every step passed
+
+The slice gave SIGNOFF PASS (27 checks) and release 1.0's top SIGNOFF PASS (28 checks) with their released figures (slice +15.9 ps and +13.2 ps; top +5.43 ps setup at SS, +11.62 ps hold at FF). The routed release 1.0 top has the same DEF, header lines aside, as the run at f5d170d, and the routed ECO top the same as the development build at 3212671 (``runs/eco-1.2.rst``). The ECO's figures: setup +8.50 ps (SS), hold +6.82 ps (FF), 1,815 cells added, 210 removed, 280 resized, none moved, 26,391 nets rerouted, wire 357,852 um, 221.52 mW. ``--record`` wrote new ``prc_top-eco`` rows of ``runs/signoff.csv``, committed after the run. Its sign-off and the release bars::
+
+    SIGNOFF PASS prc_top-eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+    SIGNOFF PASS prc_top-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The ECO's flat timing passed with both budget sessions side by side::
+
+    session    setup ps   viol   hold ps   viol
+    func_SS         8.5      0      17.5      0
+    func_FF       130.7      0       5.8      0
+    shift_SS      535.6      0      17.5      0
+    shift_FF      670.1      0       5.8      0
+    FLAT TIMING PASS
+
+Every slice port group of every instance is inside constraint set version 2. The least margins are 3.9 ps (``wgt`` earliest, g3, FF), 4.3 ps (``wgt``, g6) and 5.5 ps (``rst_n`` earliest, g7, FF). The scan outputs' earliest figure is 14.4 to 36.3 ps at FF and 36.7 to 84.2 ps at SS in both modes. Scan shift on the ECO's top traced 19 chains (longest 1,073 flops, 7.6% over the mean) and every slice's root gate passed its shift pulses asleep. The targets passed (SLVT 1.35% of the top's cells, idle power 1.89%, 2.943 of 155.728 mW, latency 20 cycles in all eight), and the hand-off collected 55 files and the manifest.

@@ -30,16 +30,16 @@ prc_top,timed_endpoints,23104
 prc_top,wire_length_um,326072
 prc_top-eco,bench_latency_cycles,20
 prc_top-eco,bench_subcarriers_per_us,138.24
-prc_top-eco,cell_area_um2,4921.71
+prc_top-eco,cell_area_um2,4923.62
 prc_top-eco,core_area_um2,120314
 prc_top-eco,die_area_um2,121088
 prc_top-eco,excepted_endpoints,1988
 prc_top-eco,exceptions,10
-prc_top-eco,hold_slack_ns,0.009741
+prc_top-eco,hold_slack_ns,0.006816
 prc_top-eco,max_delays_ns,0.9
 prc_top-eco,period_ns,0.9042
-prc_top-eco,power_mw,221.51
-prc_top-eco,setup_slack_ns,0.006242
-prc_top-eco,synth_cells,29862
-prc_top-eco,timed_endpoints,23892
-prc_top-eco,wire_length_um,347513
+prc_top-eco,power_mw,221.523
+prc_top-eco,setup_slack_ns,0.008499
+prc_top-eco,synth_cells,29621
+prc_top-eco,timed_endpoints,23896
+prc_top-eco,wire_length_um,357852
