@@ -98,5 +98,5 @@ It runs the model's unit tests, checks the generated cases and sine table, runs 
 - The clock tree stage trims the ungated register tree's delay chain by its own estimate before routing, which does not track that group well (placement -25 ps, global route +100 ps, routed +55 ps before the trim; `runs/top-west-end.rst`). The routed port skew came out at 41.5 ps against 45.2 ps, so a changed design needs it checked on the routed top.
 - Release 1.0's least flat hold slack is 7.3 ps at FF, on the slices' scan outputs into the spine's tail flops (`runs/flat-timing-after.rst`).
 - Four mutants survive, each acting only on the slice clocks (`runs/mutants-yosys.rst`). The slice clock gate run checks that behaviour outside the sign-off bench.
-- The ECO top's mutant draw (30 mutants, and 20 of control logic) leaves three survivors in each part in the clean run at e8ea048, as at f5d170d. Four are the slice clock and beam hold mutants above. The other two have no test yet: bit 0 of the reset value of the weight bank's `selected` inverted (`prc_weight_bank.sv`), and `valid_2` stuck at 1 in the weight generator's clock enable, which only keeps that clock running longer.
+- The ECO top's mutant draw (30 mutants, and 20 of control logic) leaves three survivors in each part in the clean run at e8ea048, as at f5d170d. Four are those of `runs/mutants-yosys.rst`, which act only on the slice clocks. The other two have no test yet: bit 0 of the reset value of the weight bank's `selected` inverted (`prc_weight_bank.sv`), and `valid_2` stuck at 1 in the weight generator's clock enable, which only keeps that clock running longer.
 - The scan shift simulation is zero delay, and the idle power replay has no glitches.
